@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+and again when the cases of a second reading came in. Each row gives the
+failing case as it stood in the plan, its severity, the fix that the
+specification now carries, and the test or run that covers it. Runs that
+have not been made yet are marked as such.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Tree skew of 60 ps plus late E2 registers and early capture
+       registers spread clock arrivals over 120 ps, against 100 ps. A
+       partition routed 20 ps late also cancels the E2 offset on its 256
+       boundary paths.
+     - serious
+     - One offset only: E2 clocked 20 ps late at SS, counted inside the
+       budget. Capture registers sit at the mean. Partition input hold
+       budgets assume no offset.
+     - Skew, insertion and partition-latency scripts on flat timing at SS
+       and FF, flat hold on E1 to E2 and E2 to E3. Not run yet (needs the
+       routed levels).
+   * - DR-2
+     - Truncating abs(X)^2 to its top bits scored every target below about
+       64 LSB as zero, so the tie rule sent weak targets east as fold 0.
+     - serious
+     - Floating-point score with a normalised mantissa and an exact
+       accumulator, compared exponent first.
+     - Bench run ``test=weak`` and the model's weak-target check.
+   * - DR-3
+     - With the range time origin at the first fast-time sample, a target
+       midway between two bins appears with opposite signs in them, and
+       real interpolation weights null it.
+     - serious
+     - Taps an odd number of bins from bin r are negated and the sum is
+       rotated by exp(-j pi s).
+     - Bench run ``test=migrate`` and the model's migrating-target check.
+   * - DR-4
+     - Ring slots that restarted at every beam let the next beam overwrite
+       bins that the last windows of the previous beam still read.
+     - serious
+     - Slots follow a running bin count that only the core reset
+       restarts, and the beam position travels with each bin.
+     - Bench run ``test=long_beams`` (beams of 8, 1,000 and 1,024 bins at
+       full rate, word for word, 128 cycles a bin).
+   * - DR-5
+     - A length change in mid-beam left bins in no beam, and an early or
+       late ``west_first`` deadlocked the ring or mixed two beams.
+     - serious
+     - Beam configuration latched at the beam's first sample, walk carried
+       with the window, defined outcomes for early and missing
+       ``west_first`` with a sticky framing error.
+     - Bench run ``test=framing``.
+   * - DR-6
+     - A toggle request made the outcome of each reset depend on the number
+       of past updates.
+     - serious
+     - Four-phase request and acknowledge, each reset returning only its
+       own side to idle.
+     - Bench run ``test=resets``.
+   * - DR-7
+     - A full-scale tone rotated by a twiddle overflowed the FFT word.
+     - serious
+     - A full-scale input fills half of the resampler's 21-bit output,
+       which leaves a guard bit.
+     - Bench run ``test=fullscale`` and the model's width assertions.
+   * - DR-8
+     - Single-cycle 16 x 12 products would not close at SS within the SLVT
+       limit.
+     - serious
+     - No product wider than 8 x 8 completes in one cycle, complex
+       multipliers take four stages.
+     - Placed timing of ``vu_fold`` at SS with OCV (see the run table).
+   * - DR-9
+     - The top's share of the IR-drop limit failed at the planned power
+       density with bumps 50 um apart.
+     - serious
+     - Bump map derived from a drop estimate, about 35 um apart on each
+       rail and 27 um over the banks, given to sign-off as power sources.
+     - Sign-off ``ir`` at both levels and the combined-drop script. Not run
+       yet (needs the routed levels).
+   * - DR-10
+     - Output pins in the southern 40 um of the partition's east edge ran
+       under the spectrum macros' halo.
+     - minor
+     - Outputs in the southern 35 um.
+     - The floorplan check in CI (pin sides and keep-outs).
+   * - DR-11
+     - The spectrum readout delay was bounded at 17 cycles, while the
+       real bound is 23.
+     - minor
+     - Readout starts D cycles after the last write, D below 24.
+     - Assertion in the spectrum buffer, active in every bench run.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - A 450 ps clock insertion seemed to leave no time for the east
+       outputs (420 ps) and ``west_ready`` (350 ps), if the port budgets
+       counted from the ``clk`` pin.
+     - none
+     - No design change. Port budgets count from the mean clock arrival at
+       the block's registers, and the SoC delivers the interface clock
+       balanced to that arrival. The integration notes state the block's
+       clock latency for that purpose.
+     - Sign-off ``sdc`` and ``slack`` on the port paths of the top. Not run
+       yet (needs the top's clock tree).
+   * - DR-13
+     - A 6-bit score exponent overflows for any target above about 7% of
+       full scale, so strong targets of the right fold can lose.
+     - serious
+     - Score exponent widened to 7 bits [31:25] with a 25-bit mantissa
+       [24:0]. The largest sum (about 2^117) fits.
+     - Model check of a full-scale migrating target against unbounded
+       arithmetic, and bench run ``test=fullscale``.
+   * - DR-14
+     - An update during the core reset left the request high, and a second
+       update could rewrite the shadow register while the core copied it.
+     - serious
+     - The shadow never changes while the request or the synchronised
+       acknowledge is high. A later update waits in a pending register and
+       is applied once both are low.
+     - Bench run ``test=resets`` (update held pending during the core
+       reset).
+   * - DR-15
+     - Clock gates closed during reset kept synchronously reset registers
+       from ever being cleared, so stale valid bits could reach the east
+       port.
+     - serious
+     - Every functional clock-gate enable is forced on while the
+       synchronised reset is asserted. The minimum reset length includes
+       those edges.
+     - Gate-level simulation from random start states (sign-off
+       ``gatesim``) and the four-state reset simulation. Not run yet.

@@ -1,0 +1,431 @@
+Oronsay-VU specification
+========================
+
+Oronsay-VU resolves Doppler folding in the range-Doppler processing of an
+imaging radar. A target whose radial velocity lies outside the unambiguous
+interval moves across range bins during a frame. The block receives
+corner-turned range-FFT samples, one range bin of 128 chirps at a time, and
+tests four fold hypotheses (folds -1, 0, +1 and +2) side by side. Each
+hypothesis straightens the range walk that its fold implies, takes a
+128-point Doppler FFT and scores the spectrum by the sum of the fourth
+powers of its magnitudes. The most compact spectrum, which has the highest
+score, names the fold, and its spectrum is sent to the CFAR detector.
+
+The SoC holds two instances, each covering 192 beams of 1,024 range bins
+per 40 ms frame. One range bin is processed every 128 cycles of the
+1.2 GHz core clock.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``oronsay_vu``
+     - one
+     - input skid buffer, cube writer, eight cube banks, window reader,
+       four distribution registers, output capture and selector,
+       configuration ring, reset synchronisers
+   * - ``vu_fold``
+     - ``u_fold0`` to ``u_fold3``, fold = index - 1
+     - port registers, resampler, Doppler FFT, scorer, spectrum buffer
+
+``vu_fold`` is hardened once and placed four times. Its parameter ``TAPS``
+(2 to 4) sets the number of resampler taps and is never overridden by the
+top.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Reaches
+   * - ``clk``
+     - 833.3 ps
+     - 10 ns
+     - every register and SRAM of both levels except the ring
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - the configuration ring at the top
+
+The two clocks are asynchronous. In mode ``shift`` the input ``scan_en``
+is held at 1 and both clocks run at 100 MHz. Setup is checked at the slow
+corner (SS, 0.63 V, 100 C) and hold at SS and FF, with 25 ps of setup and
+8 ps of hold uncertainty.
+
+Word formats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Fields
+   * - west sample (``west_data``)
+     - 32
+     - I [31:16], Q [15:0], two's complement
+   * - window lane p (``win_data[32p+31:32p]``)
+     - 32
+     - the west sample of bin r-3+p, or zero outside the beam
+   * - partition score (``out_score``)
+     - 32
+     - exponent E [31:25], mantissa M [24:0], value M x 2^E
+   * - partition spectrum (``out_spec``)
+     - 38
+     - I [37:19], Q [18:0], two's complement
+   * - east word (``east_data``)
+     - 48
+     - I [47:29], Q [28:10], fold [9:7] (two's complement), Doppler bin [6:0]
+
+Slots and the running bin count
+-------------------------------
+
+Everything runs in slots of 128 cycles counted by one free-running chirp
+counter at the top. The counter restarts only at the core reset. Counting
+the first rising edge of ``clk`` at which ``rst_n`` is sampled high as
+edge 1, the cube banks latch the window read address of chirp c of slot n
+at edge ``6 + 128 n + c`` (n = 0, 1, ...). This edge is E0 of that chirp.
+A slot carries exactly one window (bin) or is empty. Every partition
+receives the same ``win_chirp``, also in empty slots.
+
+Input bins are numbered by a running count that only the core reset
+restarts. ``west_first`` never restarts it, so beams follow each other with
+no gap. Bin b is stored in ring slot q = b mod 16, in cube bank q mod 8,
+in half q div 8 (bits [31:0] for half 0, bits [63:32] for half 1), at
+address = chirp.
+
+Beam framing
+------------
+
+A beam is a run of consecutive input bins with one configuration. Beam
+length L (8 to 1,024 bins), enable and walk rate are copied from the core
+configuration registers when a beam starts, and hold for the whole beam.
+A beam starts in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``west_first`` with chirp 0 of a bin, while no beam is open or the
+       open beam has received exactly L bins
+     - a new beam starts with this bin
+   * - ``west_first`` with chirp 0 of a bin, while the open beam has
+       received fewer than L bins (early)
+     - the open beam ends with the previous bin, a new beam starts with this
+       bin, and the framing error is set
+   * - chirp 0 of a bin without ``west_first``, while the open beam has
+       received exactly L bins (missing)
+     - a new beam starts with this bin, and the framing error is set
+   * - ``west_first`` with any chirp other than 0
+     - it is ignored, and the framing error is set
+   * - samples while no beam has been opened since the core reset
+     - accepted and discarded, with no error
+
+The bins of a beam whose enable is 0 are accepted and discarded. They take
+no ring slot, no running bin number and no window. The framing error is
+sticky. It is cleared by the core reset or by a configuration update whose
+clear bit is 1, and it is read back through the ring.
+
+Cube writer and window reader
+-----------------------------
+
+The writer accepts one sample a cycle behind a two-entry skid buffer.
+``west_ready`` is low while the ring has no free slot for the next bin and
+while the core reset is in effect (from the cycle after ``rst_n`` falls
+until the reset pipeline releases). A bin is complete when its chirp 127
+is written. Bin b may be written once window b-13 has been read in full,
+so the writer runs up to eight bins ahead of the reader.
+
+Window r is the window of bin r. Its lanes hold bins r-3 to r+4 (lane p
+holds bin r-3+p). A lane is in the beam when its bin belongs to the same
+beam as bin r. Lanes outside the beam are forced to zero. At each slot
+boundary the reader starts window r, where r is the oldest bin not yet
+read, when every in-beam bin of that window is complete. Otherwise the
+slot is empty. The highest bin that window r needs is
+r + min(4, L - 1 - k), where k is the position of bin r in its beam (0 to
+L-1). When an early ``west_first`` shortens a beam, the bins after the cut
+belong to the next beam and are masked when they arrive.
+
+A cube bank is never read and written in one cycle at one address in the
+same half, because of the writer's distance rule. A read and a write in
+different halves of one address are allowed, and the read returns the
+contents that the half held before the write.
+
+The walk rate of the beam travels with each window as ``win_walk``.
+
+Window path
+-----------
+
+The window path is four cycles long in every partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - E0
+     - cube bank latches the read address
+     - banks, strip centre
+   * - E1
+     - window register: half select, rotation to lane order, beam mask
+     - beside the banks
+   * - E2
+     - distribution register, one for each partition
+     - top, at the partition's channel mouth
+   * - E3
+     - partition port register
+     - partition, at the west pins
+   * - E4
+     - resampler input register, after the tap-select multiplexer
+     - partition
+
+``win_valid``, ``win_chirp`` and ``win_walk`` travel with the data through
+the same registers.
+
+Resampler
+---------
+
+For chirp m (``win_chirp``) of a window, the shift in bins is
+s = fold x walk x (m - 64) / 2^16, where walk is ``win_walk`` (unsigned)
+and fold is ``cfg_fold`` (-1 to +2). The partition forms
+S = fold x walk x (m - 64) as an exact integer in units of 2^-16 bin,
+incrementally from chirp to chirp, since a 16 x 7 product is wider than
+the design allows in one cycle.
+
+Tap t (t = 0 to TAPS-1) lies at offset d_t = f + t - c bins from bin r, with
+f = floor(S / 2^16) and c = floor((TAPS - 1) / 2), so it reads lane
+3 + d_t. S is first clamped to [f_min x 2^16, (f_max + 1) x 2^16 - 1],
+where f_min = c - 3 and f_max = 4 - (TAPS - 1 - c), so that every tap stays
+inside lanes 0 to 7. The phase is p = S[15:11] (0 to 31).
+
+The range FFT upstream puts the time origin at the first fast-time
+sample, so the phase of a point target turns by about pi from one range
+bin to the next. Interpolating the raw lanes would cancel the target
+midway between two bins. Each tap is therefore negated when its lane is
+an odd number of bins from bin r, and the sum is rotated by exp(-j pi s).
+Since exp(-j pi s) = (-1)^f exp(-j pi p / 32), the two signs (-1)^d_t and
+(-1)^f combine into (-1)^(t - c), and only the phase enters the rotation.
+
+The arithmetic, on signed integers, with >> an arithmetic shift:
+
+.. code-block:: none
+
+   x_t     = lane 3 + d_t (I and Q, 16 bits each)
+   a       = sum over t of (-1)^(t-c) x COEF[p][t] x x_t       exact
+   v       = (a + 2^9) >> 10                                    21 bits
+   y_I     = (v_I x ROT_C[p] - v_Q x ROT_S[p] + 2^13) >> 14     21 bits
+   y_Q     = (v_I x ROT_S[p] + v_Q x ROT_C[p] + 2^13) >> 14     21 bits
+
+COEF is a 32 x TAPS table of 16-bit signed weights with 2^14 standing for
+1.0. ROT_C[p] and ROT_S[p] are the 16-bit signed cosine and sine parts of
+exp(-j pi p / 32) with 2^14 standing for 1.0. The reference model generates
+both tables. With the tables used, a full-scale input fills half of the
+21-bit output (gain 16), which leaves the FFT one guard bit for the growth
+of a twiddle rotation. y is the FFT input.
+
+Doppler FFT
+-----------
+
+A radix-2^2 single-path delay feedback FFT, decimation in frequency, with
+seven butterfly stages and delay lines of 64, 32, 16, 8, 4, 2 and 1. Data
+grows by one bit a stage, from 21 to 28 bits, with no rounding in the
+butterflies. Stage pairs (1, 2), (3, 4) and (5, 6) each form one radix-4
+step. The second butterfly of a pair applies the trivial factor -j. After
+stage 2 the stream is multiplied by W_128^(n k1), after stage 4 by
+W_32^(n k2), and after stage 6 by W_8^(n k3), where n is the position
+inside the current block of the step and k1, k2, k3 are the radix-4 output
+indices (0, 2, 1, 3 in stream order). Stage 7 is a radix-2 butterfly.
+
+The two full multipliers use 16-bit twiddles, 2^14 standing for 1.0, and
+round each product back to the width of their input:
+
+.. code-block:: none
+
+   z_I = (x_I x W_C - x_Q x W_S + 2^13) >> 14
+   z_Q = (x_I x W_S + x_Q x W_C + 2^13) >> 14
+   W_C = round(2^14 cos(2 pi e / N)),  W_S = round(-2^14 sin(2 pi e / N))
+
+The W_8 multiplier handles exponents 1 and 3 by shifts and adds, with
+1/sqrt(2) taken as 181/256:
+
+.. code-block:: none
+
+   W_8^1:  z_I = ((x_I + x_Q) x 181 + 128) >> 8,  z_Q = ((x_Q - x_I) x 181 + 128) >> 8
+   W_8^2:  z_I = x_Q,  z_Q = -x_I
+   W_8^3:  z_I = ((x_Q - x_I) x 181 + 128) >> 8,  z_Q = ((-x_I - x_Q) x 181 + 128) >> 8
+
+No product wider than 8 x 8 completes in one cycle anywhere in the design,
+so wider products are split into registered partial products and a complex
+multiplier takes four pipeline stages. The 64-entry delay line is a
+``fakeregfile_64x64`` (44 bits used) and the 32-entry line a
+``fakeregfile_32x46``. A delay-line memory reads the entry after the one
+that it writes, so a read and a write never share an address. The output
+X[k] (28-bit I and Q) leaves in bit-reversed order of k.
+
+Scorer
+------
+
+For each output X[k] of a bin:
+
+.. code-block:: none
+
+   a, b   = |X_I|, |X_Q|                       27 bits
+   n      = max(0, bitlen(max(a, b)) - 12)
+   P      = (a >> n)^2 + (b >> n)^2             25 bits
+   t      = max(0, bitlen(P) - 16)
+   q      = P >> t                              16 bits
+   term   = q^2 x 2^(2 (2n + t))                q^2 is 32 bits
+
+The terms are summed exactly over the 128 outputs of a bin in a 118-bit
+accumulator, and the sum S is reported as E = max(0, bitlen(S) - 25) and
+M = S >> E. M has its bit 24 set whenever E > 0, so comparing scores as
+32-bit unsigned integers orders them by value, exponent first. A target a
+few LSB above zero scores above zero, and a full-scale target (S up to
+about 2^117, E up to 93) does not overflow.
+
+Spectrum buffer and partition outputs
+-------------------------------------
+
+Two ``fakeregfile_128x64`` macros form a ping-pong buffer. The FFT writes
+the 56-bit word {X_I, X_Q} of bin j at address k (natural index), in
+bit-reversed order, into macro j mod 2. Readout is in natural order and
+starts exactly D cycles after the last write of the bin, with D below 24,
+because the bin after next starts overwriting the same macro in
+bit-reversed order (bit-reversed index minus index reaches 105). An
+assertion checks the bound. Each word is rounded to 19 bits with
+saturation, I = sat19((X_I + 2^8) >> 9), and likewise Q, at the output
+register.
+
+``out_score_valid`` is high for one cycle per bin, exactly 4 cycles before
+the first cycle of that bin's ``out_spec_valid``, which is then high for
+128 consecutive cycles, with ``out_spec`` in natural Doppler order.
+
+Selector
+--------
+
+The top compares the four scores of a bin as unsigned integers. On a tie
+it prefers folds in the order 0, -1, +1, +2. The winner's spectrum goes
+east as 128 consecutive words with ``east_valid`` high, fold = winner's
+fold and Doppler bin 0 to 127. ``east_valid`` has no back-pressure.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Bound
+     - Design value
+   * - E0 (bank read) to the resampler input register (E4)
+     - 4 cycles, equal in every partition
+     - 4 cycles
+   * - E0 of chirp 127 of window r to the first east word of bin r
+     - 200 cycles
+     - at most 190 cycles
+
+Configuration ring
+------------------
+
+The ring is a 29-bit shift register clocked by ``ring_clk``. While
+``ring_shift`` is 1, it shifts one place a cycle towards bit 28, taking
+``ring_in`` into bit 0. ``ring_out`` is bit 28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Write
+     - Read back
+   * - 28
+     - framing error
+     - 1 clears the sticky error
+     - the sticky error, captured at the last update
+   * - 27
+     - enable
+     - beams are processed when 1
+     - as written
+   * - 26:16
+     - beam length L
+     - 8 to 1,024, clamped to that range
+     - as written
+   * - 15:0
+     - walk rate
+     - bins per chirp per unit fold, x 2^16, unsigned
+     - as written
+
+A ``ring_update`` pulse (one ``ring_clk`` cycle with ``ring_shift`` at 0)
+copies bits 28:0 into a shadow register and raises a request, which a
+two-flop synchroniser brings into ``clk``. On the rising edge of the
+synchronised request the core copies the shadow into its configuration
+registers, applies the clear bit, and raises an acknowledge, which a
+two-flop synchroniser brings back into ``ring_clk``. The ring side lowers
+the request when it sees the acknowledge, and the core lowers the
+acknowledge when it sees the request low. At the same update edge bit 28
+of the shift register is loaded with the synchronised framing error.
+
+The shadow register never changes while the request or the synchronised
+acknowledge is high. An update that arrives then is held: its data is
+kept in a pending register (a later one replaces it), and it is applied
+once both are low. Updates must be at least six ``ring_clk`` periods
+apart to be applied one by one. A new beam uses the configuration that
+the core registers hold at its first sample.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously, released through a two-flop
+synchroniser in ``clk``, then through a reset pipeline whose depth is
+equal for the top's logic and for every partition. ``ring_rst_n`` does the
+same in ``ring_clk``. Core flip-flops use the synchronised reset
+synchronously. Every clock gate is held open while the reset is in effect,
+so that every register receives clock edges during reset. Memories are not
+cleared, and no reader uses a bank half or buffer half that has not been
+written since the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Minimum length
+     - Outcome
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Input, ring slots, windows, partitions and the east port return to
+       idle, the running bin count and the chirp counter restart, and the
+       framing error clears. The configuration registers return to reset
+       values (enable 0, L = 1,024, walk 0) until the next update. An update
+       whose request is high when the reset ends is applied then.
+       ``west_ready`` is low and ``east_valid`` is 0 while the reset is in
+       effect.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - The shift register, request, pending update and acknowledge
+       synchroniser return to idle. The shadow register and the core's
+       configuration keep their values. An update whose request was raised
+       before the reset is still applied by the core. ``ring_shift`` and
+       ``ring_update`` are ignored while the reset is in effect.
+
+Both resets together return both sides to idle, with the configuration at
+reset values.
+
+Scan
+----
+
+Every flip-flop except the first stage of each synchroniser is on a scan
+chain. A partition has eight chains, and the top threads each of its chains
+0 to 7 through one chain of every partition and a segment of its own. Chain
+8 holds the ring domain. ``scan_mode`` bypasses the reset synchronisers and
+holds ``scan_out`` low when it is 0.
