@@ -1,0 +1,271 @@
+module oronsay_vu (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        west_valid,
+  output logic        west_ready,
+  input  logic        west_first,
+  input  logic [31:0] west_data,
+  output logic        east_valid,
+  output logic [47:0] east_data,
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        ring_in,
+  input  logic        ring_shift,
+  input  logic        ring_update,
+  output logic        ring_out,
+  input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic [8:0]  scan_in,
+  output logic [8:0]  scan_out
+);
+
+  logic core_reset_n;
+  logic fold_reset_n;
+  logic port_enable;
+  logic ring_reset_n;
+
+  logic        head_valid;
+  logic        head_first;
+  logic [31:0] head_data;
+  logic        take;
+
+  logic        cfg_enable;
+  logic [9:0]  cfg_last;
+  logic [15:0] cfg_walk;
+  logic        error_clear;
+  logic        framing_error;
+  logic        request;
+  logic        acknowledge;
+  logic [27:0] shadow;
+
+  logic [7:0]        write_enable;
+  logic              write_half;
+  logic [6:0]        write_address;
+  logic [31:0]       write_data;
+  logic [4:0]        bins_complete;
+  logic [4:0]        windows_done;
+  logic [15:0][1:0]  slot_lead;
+  logic [15:0][2:0]  slot_tail;
+  logic [15:0][15:0] slot_walk;
+
+  logic [7:0]        read_enable;
+  logic [6:0]        read_address;
+  logic [7:0][63:0]  read_data;
+
+  logic         window_valid;
+  logic [6:0]   window_chirp;
+  logic [15:0]  window_walk;
+  logic [255:0] window_data;
+
+  logic [3:0]       fold_score_valid;
+  logic [3:0][31:0] fold_score;
+  logic [3:0]       fold_spec_valid;
+  logic [3:0][37:0] fold_spec;
+  logic [3:0]       mouth_score_valid;
+  logic [3:0][31:0] mouth_score;
+  logic [3:0]       mouth_spec_valid;
+  logic [3:0][37:0] mouth_spec;
+  logic [3:0]       select_score_valid;
+  logic [3:0][31:0] select_score;
+  logic [3:0]       select_spec_valid;
+  logic [3:0][37:0] select_spec;
+
+  logic [3:0][7:0]  fold_scan_out;
+  logic             unused_scan;
+
+  // resets
+  vu_reset_ctrl u_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .scan_mode    (scan_mode),
+    .core_reset_n (core_reset_n),
+    .fold_reset_n (fold_reset_n),
+    .port_enable  (port_enable),
+    .ring_reset_n (ring_reset_n)
+  );
+
+  // configuration
+  vu_config_ring u_config_ring (
+    .ring_clk      (ring_clk),
+    .reset_n       (ring_reset_n),
+    .ring_in       (ring_in),
+    .ring_shift    (ring_shift),
+    .ring_update   (ring_update),
+    .ring_out      (ring_out),
+    .framing_error (framing_error),
+    .acknowledge   (acknowledge),
+    .request       (request),
+    .shadow        (shadow)
+  );
+
+  vu_config_core u_config_core (
+    .clk         (clk),
+    .reset_n     (core_reset_n),
+    .request     (request),
+    .shadow      (shadow),
+    .acknowledge (acknowledge),
+    .cfg_enable  (cfg_enable),
+    .cfg_last    (cfg_last),
+    .cfg_walk    (cfg_walk),
+    .error_clear (error_clear)
+  );
+
+  // input
+  vu_input_skid u_skid (
+    .clk         (clk),
+    .reset_n     (core_reset_n),
+    .port_enable (port_enable),
+    .west_valid  (west_valid),
+    .west_first  (west_first),
+    .west_data   (west_data),
+    .west_ready  (west_ready),
+    .take        (take),
+    .head_valid  (head_valid),
+    .head_first  (head_first),
+    .head_data   (head_data)
+  );
+
+  vu_cube_writer u_writer (
+    .clk           (clk),
+    .reset_n       (core_reset_n),
+    .scan_en       (scan_en),
+    .head_valid    (head_valid),
+    .head_first    (head_first),
+    .head_data     (head_data),
+    .take          (take),
+    .cfg_enable    (cfg_enable),
+    .cfg_last      (cfg_last),
+    .cfg_walk      (cfg_walk),
+    .error_clear   (error_clear),
+    .windows_done  (windows_done),
+    .write_enable  (write_enable),
+    .write_half    (write_half),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .bins_complete (bins_complete),
+    .slot_lead     (slot_lead),
+    .slot_tail     (slot_tail),
+    .slot_walk     (slot_walk),
+    .framing_error (framing_error)
+  );
+
+  // cube banks, half 1 in the upper 32 bits
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    vu_ram_128x64 u_bank (
+      .clk           (clk),
+      .write_enable  (write_enable[b]),
+      .write_address (write_address),
+      .write_data    ({write_data, write_data}),
+      .write_mask    ({{32{write_half}}, {32{~write_half}}}),
+      .read_enable   (read_enable[b]),
+      .read_address  (read_address),
+      .read_data     (read_data[b])
+    );
+  end
+
+  vu_cube_reader u_reader (
+    .clk           (clk),
+    .reset_n       (core_reset_n),
+    .scan_en       (scan_en),
+    .bins_complete (bins_complete),
+    .slot_lead     (slot_lead),
+    .slot_tail     (slot_tail),
+    .slot_walk     (slot_walk),
+    .windows_done  (windows_done),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .win_valid     (window_valid),
+    .win_chirp     (window_chirp),
+    .win_walk      (window_walk),
+    .win_data      (window_data)
+  );
+
+  // partitions, fold = index - 1, each fed by its own distribution register
+  for (genvar i = 0; i < 4; i++) begin : g_fold
+    logic         dist_valid;
+    logic [6:0]   dist_chirp;
+    logic [15:0]  dist_walk;
+    logic [255:0] dist_data;
+
+    vu_window_dist u_dist (
+      .clk       (clk),
+      .reset_n   (core_reset_n),
+      .scan_en   (scan_en),
+      .in_valid  (window_valid),
+      .in_chirp  (window_chirp),
+      .in_walk   (window_walk),
+      .in_data   (window_data),
+      .win_valid (dist_valid),
+      .win_chirp (dist_chirp),
+      .win_walk  (dist_walk),
+      .win_data  (dist_data)
+    );
+
+    vu_fold u_fold (
+      .clk             (clk),
+      .rst_n           (fold_reset_n),
+      .scan_en         (scan_en),
+      .scan_in         (8'd0),
+      .scan_out        (fold_scan_out[i]),
+      .win_valid       (dist_valid),
+      .win_chirp       (dist_chirp),
+      .win_walk        (dist_walk),
+      .win_data        (dist_data),
+      .cfg_fold        (3'(i - 1)),
+      .out_score_valid (fold_score_valid[i]),
+      .out_score       (fold_score[i]),
+      .out_spec_valid  (fold_spec_valid[i]),
+      .out_spec        (fold_spec[i])
+    );
+
+    vu_output_capture u_mouth (
+      .clk             (clk),
+      .reset_n         (core_reset_n),
+      .scan_en         (scan_en),
+      .in_score_valid  (fold_score_valid[i]),
+      .in_score        (fold_score[i]),
+      .in_spec_valid   (fold_spec_valid[i]),
+      .in_spec         (fold_spec[i]),
+      .out_score_valid (mouth_score_valid[i]),
+      .out_score       (mouth_score[i]),
+      .out_spec_valid  (mouth_spec_valid[i]),
+      .out_spec        (mouth_spec[i])
+    );
+
+    vu_output_capture u_select_input (
+      .clk             (clk),
+      .reset_n         (core_reset_n),
+      .scan_en         (scan_en),
+      .in_score_valid  (mouth_score_valid[i]),
+      .in_score        (mouth_score[i]),
+      .in_spec_valid   (mouth_spec_valid[i]),
+      .in_spec         (mouth_spec[i]),
+      .out_score_valid (select_score_valid[i]),
+      .out_score       (select_score[i]),
+      .out_spec_valid  (select_spec_valid[i]),
+      .out_spec        (select_spec[i])
+    );
+  end
+
+  // selector and east port
+  vu_output_select u_select (
+    .clk         (clk),
+    .reset_n     (core_reset_n),
+    .scan_en     (scan_en),
+    .port_enable (port_enable),
+    .score_valid (select_score_valid),
+    .score       (select_score),
+    .spec_valid  (select_spec_valid),
+    .spec        (select_spec),
+    .east_valid  (east_valid),
+    .east_data   (east_data)
+  );
+
+  // scan chains are stitched after placement
+  assign scan_out = 9'd0;
+  assign unused_scan = ^{scan_in, fold_scan_out};
+
+endmodule

@@ -1,0 +1,44 @@
+module vu_reset_ctrl (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic ring_clk,
+  input  logic ring_rst_n,
+  input  logic scan_mode,
+  output logic core_reset_n,
+  output logic fold_reset_n,
+  output logic port_enable,
+  output logic ring_reset_n
+);
+
+  logic       core_sync_n;
+  logic [2:0] core_pipe;
+
+  // core reset
+  vu_reset_sync u_core_sync (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_sync  (core_sync_n)
+  );
+
+  // three stages place E0 of chirp 0 of slot 0 at edge 6, and the
+  // partitions take the second stage because their port adds the third
+  always_ff @(posedge clk) begin
+    core_pipe <= {core_pipe[1:0], core_sync_n};
+  end
+
+  assign fold_reset_n = core_pipe[1];
+  assign core_reset_n = core_pipe[2];
+
+  // ports close with the synchroniser, three cycles ahead of the pipeline
+  assign port_enable = core_sync_n & core_pipe[2];
+
+  // ring reset
+  vu_reset_sync u_ring_sync (
+    .clk         (ring_clk),
+    .rst_n_async (ring_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_sync  (ring_reset_n)
+  );
+
+endmodule
