@@ -57,6 +57,11 @@ module oronsay_vu (
   logic [15:0]  window_walk;
   logic [255:0] window_data;
 
+  logic [3:0]        dist_valid;
+  logic [3:0][6:0]   dist_chirp;
+  logic [3:0][15:0]  dist_walk;
+  logic [3:0][255:0] dist_data;
+
   logic [3:0]       fold_score_valid;
   logic [3:0][31:0] fold_score;
   logic [3:0]       fold_spec_valid;
@@ -183,13 +188,8 @@ module oronsay_vu (
     .win_data      (window_data)
   );
 
-  // partitions, fold = index - 1, each fed by its own distribution register
+  // distribution registers and output captures, one set per partition
   for (genvar i = 0; i < 4; i++) begin : g_fold
-    logic         dist_valid;
-    logic [6:0]   dist_chirp;
-    logic [15:0]  dist_walk;
-    logic [255:0] dist_data;
-
     vu_window_dist u_dist (
       .clk       (clk),
       .reset_n   (core_reset_n),
@@ -198,27 +198,10 @@ module oronsay_vu (
       .in_chirp  (window_chirp),
       .in_walk   (window_walk),
       .in_data   (window_data),
-      .win_valid (dist_valid),
-      .win_chirp (dist_chirp),
-      .win_walk  (dist_walk),
-      .win_data  (dist_data)
-    );
-
-    vu_fold u_fold (
-      .clk             (clk),
-      .rst_n           (fold_reset_n),
-      .scan_en         (scan_en),
-      .scan_in         (8'd0),
-      .scan_out        (fold_scan_out[i]),
-      .win_valid       (dist_valid),
-      .win_chirp       (dist_chirp),
-      .win_walk        (dist_walk),
-      .win_data        (dist_data),
-      .cfg_fold        (3'(i - 1)),
-      .out_score_valid (fold_score_valid[i]),
-      .out_score       (fold_score[i]),
-      .out_spec_valid  (fold_spec_valid[i]),
-      .out_spec        (fold_spec[i])
+      .win_valid (dist_valid[i]),
+      .win_chirp (dist_chirp[i]),
+      .win_walk  (dist_walk[i]),
+      .win_data  (dist_data[i])
     );
 
     vu_output_capture u_mouth (
@@ -249,6 +232,75 @@ module oronsay_vu (
       .out_spec        (select_spec[i])
     );
   end
+
+  // partitions, fold = index - 1
+  vu_fold u_fold0 (
+    .clk             (clk),
+    .rst_n           (fold_reset_n),
+    .scan_en         (scan_en),
+    .scan_in         (8'd0),
+    .scan_out        (fold_scan_out[0]),
+    .win_valid       (dist_valid[0]),
+    .win_chirp       (dist_chirp[0]),
+    .win_walk        (dist_walk[0]),
+    .win_data        (dist_data[0]),
+    .cfg_fold        (3'b111),
+    .out_score_valid (fold_score_valid[0]),
+    .out_score       (fold_score[0]),
+    .out_spec_valid  (fold_spec_valid[0]),
+    .out_spec        (fold_spec[0])
+  );
+
+  vu_fold u_fold1 (
+    .clk             (clk),
+    .rst_n           (fold_reset_n),
+    .scan_en         (scan_en),
+    .scan_in         (8'd0),
+    .scan_out        (fold_scan_out[1]),
+    .win_valid       (dist_valid[1]),
+    .win_chirp       (dist_chirp[1]),
+    .win_walk        (dist_walk[1]),
+    .win_data        (dist_data[1]),
+    .cfg_fold        (3'b000),
+    .out_score_valid (fold_score_valid[1]),
+    .out_score       (fold_score[1]),
+    .out_spec_valid  (fold_spec_valid[1]),
+    .out_spec        (fold_spec[1])
+  );
+
+  vu_fold u_fold2 (
+    .clk             (clk),
+    .rst_n           (fold_reset_n),
+    .scan_en         (scan_en),
+    .scan_in         (8'd0),
+    .scan_out        (fold_scan_out[2]),
+    .win_valid       (dist_valid[2]),
+    .win_chirp       (dist_chirp[2]),
+    .win_walk        (dist_walk[2]),
+    .win_data        (dist_data[2]),
+    .cfg_fold        (3'b001),
+    .out_score_valid (fold_score_valid[2]),
+    .out_score       (fold_score[2]),
+    .out_spec_valid  (fold_spec_valid[2]),
+    .out_spec        (fold_spec[2])
+  );
+
+  vu_fold u_fold3 (
+    .clk             (clk),
+    .rst_n           (fold_reset_n),
+    .scan_en         (scan_en),
+    .scan_in         (8'd0),
+    .scan_out        (fold_scan_out[3]),
+    .win_valid       (dist_valid[3]),
+    .win_chirp       (dist_chirp[3]),
+    .win_walk        (dist_walk[3]),
+    .win_data        (dist_data[3]),
+    .cfg_fold        (3'b010),
+    .out_score_valid (fold_score_valid[3]),
+    .out_score       (fold_score[3]),
+    .out_spec_valid  (fold_spec_valid[3]),
+    .out_spec        (fold_spec[3])
+  );
 
   // selector and east port
   vu_output_select u_select (
