@@ -126,13 +126,19 @@ A beam starts in these cases:
    * - chirp 0 of a bin without ``west_first``, while the open beam has
        received exactly L bins (missing)
      - a new beam starts with this bin, and the framing error is set
-   * - ``west_first`` with any chirp other than 0
-     - it is ignored, and the framing error is set
+   * - ``west_first`` with any chirp other than 0, also before the first
+       beam
+     - the flag is ignored and the sample is taken as an ordinary sample,
+       and the framing error is set
    * - samples while no beam has been opened since the core reset
      - accepted and discarded, with no error
 
-The bins of a beam whose enable is 0 are accepted and discarded. They take
-no ring slot, no running bin number and no window. The framing error is
+The chirp of a sample is the number of samples taken at the west port since
+the core reset, modulo 128, counting samples before the first beam and in
+disabled beams. The bins of a beam whose enable is 0 are accepted and
+discarded. They take no ring slot, no running bin number and no window, but
+they count towards the beam's length, so early and missing ``west_first``
+are detected in disabled beams too. The framing error is
 sticky. It is cleared by the core reset or by a configuration update whose
 clear bit is 1, and it is read back through the ring.
 
@@ -141,23 +147,34 @@ Cube writer and window reader
 
 The writer accepts one sample a cycle behind a two-entry skid buffer.
 ``west_ready`` is low while the ring has no free slot for the next bin and
-while the core reset is in effect (from the cycle after ``rst_n`` falls
-until the reset pipeline releases). A bin is complete when its chirp 127
-is written. Bin b may be written once window b-13 has been read in full,
-so the writer runs up to eight bins ahead of the reader.
+while the core reset is in effect (from the moment ``rst_n`` falls until
+the reset pipeline releases). A sample taken at edge t is written into its
+bank at edge t + 2. A bin is complete when its chirp 127 is written. Bin b
+may be written once window b-13 has been read in full, so the writer runs
+up to eight bins ahead of the reader.
 
 Window r is the window of bin r. Its lanes hold bins r-3 to r+4 (lane p
 holds bin r-3+p). A lane is in the beam when its bin belongs to the same
 beam as bin r. Lanes outside the beam are forced to zero. At each slot
 boundary the reader starts window r, where r is the oldest bin not yet
 read, when every in-beam bin of that window is complete. Otherwise the
-slot is empty. The highest bin that window r needs is
-r + min(4, L - 1 - k), where k is the position of bin r in its beam (0 to
-L-1). When an early ``west_first`` shortens a beam, the bins after the cut
-belong to the next beam and are masked when they arrive.
+slot is empty. A bin counts as complete for a slot when its chirp 127 was
+written at least 4 edges before E0 of chirp 0 of that slot, which is when
+it was taken at the west port at least 6 edges before. The highest bin that
+window r needs is r + min(4, L - 1 - k), where k is the position of bin r
+in its beam (0 to L-1), with the configured length L even when an early
+``west_first`` cuts the beam short. The bins after the cut belong to the
+next beam and are masked when they arrive, so the last windows of a cut
+beam wait until up to four enabled bins of later beams have arrived.
+
+Only the banks that hold in-beam lanes are read. Lanes outside the beam
+are forced to zero, ``win_data`` is zero in empty slots, and ``win_walk``
+keeps the last window's value (0 after the core reset).
 
 A cube bank is never read and written in one cycle at one address in the
-same half, because of the writer's distance rule. A read and a write in
+same half, because of the writer's distance rule and because a bank is read
+only for in-beam lanes. (Without the second rule, the lane after the last
+bin of a beam could be the next beam's bin, still being written.) A read and a write in
 different halves of one address are allowed, and the read returns the
 contents that the half held before the write.
 
@@ -234,6 +251,79 @@ both tables. With the tables used, a full-scale input fills half of the
 21-bit output (gain 16), which leaves the FFT one guard bit for the growth
 of a twiddle rotation. y is the FFT input.
 
+Resampler and twiddle tables
+----------------------------
+
+The reference model generates the three tables and writes them as
+combinational case tables (``vu_fft_twiddle_rom``, ``vu_resample_coef_rom``
+and ``vu_resample_rot_rom``). Every entry is a 16-bit signed integer with
+2^14 standing for 1.0. Irrational values are rounded to the nearest integer,
+halves away from zero. No entry lies on a half, so the rule only fixes the
+symmetry ROT_C[32 - p] = -ROT_C[p].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Index
+     - Entry
+   * - twiddle
+     - exponent e (0 to 127)
+     - W_C = round(2^14 cos(2 pi e / 128)), W_S = round(-2^14 sin(2 pi e / 128))
+   * - rotation
+     - phase p (0 to 31)
+     - ROT_C = round(2^14 cos(pi p / 32)), ROT_S = round(-2^14 sin(pi p / 32))
+   * - coefficients
+     - phase p (0 to 31), tap t
+     - 2^14 w_t(p / 32), tap t in ``coef[16t+15:16t]``
+
+The FFT reads W_32^e from the twiddle table at exponent 4e.
+
+The coefficients are the Lagrange weights of degree TAPS - 1 on the nodes
+t - c, evaluated at the fraction p / 32:
+
+.. code-block:: none
+
+   w_t(x) = product over u != t of (x - (u - c)) / (t - u)
+
+For two taps these are the linear weights 512 (32 - p) and 512 p. For three
+taps they are 8 p (p - 32), 16 (1024 - p^2) and 8 p (p + 32), all exact. For
+four taps the weights are rounded, and the largest weight of a phase takes
+the rounding residue, so that every phase sums to exactly 2^14. The sign
+(-1)^(t - c) is not part of the table.
+
+The sum of the weight magnitudes reaches 1.25 at p = 16 with three or four
+taps. The resampler output therefore stays below 1.25 sqrt(2) 2^19 in
+magnitude, inside the 21-bit word with one guard bit. In the full-scale
+case the model measured |y| up to 2^19.63, FFT outputs up to 2^26.21, and
+score exponents up to 81, which needs the seven exponent bits.
+
+Phase convention
+----------------
+
+The range FFT upstream uses the kernel exp(-j 2 pi k n / N) with the time
+origin at the first fast-time sample, on a positive beat frequency. A point
+target at range u (in bins) then gives bin k the value
+
+.. code-block:: none
+
+   X[k] = A exp(j pi (u - k) (N - 1) / N) G(u - k)
+
+where G is a real envelope that peaks at zero (a sinc for a rectangular
+window, wider with a Hann window). Negating the lanes an odd number of bins
+from bin r leaves the smooth sequence A G(u - r - d) exp(j pi (u - r)), which
+the taps interpolate at d = s. For a target of fold F, u - r grows by
+F x walk x (m - 64) / 2^16 bins from chirp to chirp. Under the matching
+hypothesis s follows that walk, and the rotation by exp(-j pi s) cancels the
+growing phase, so the target keeps its Doppler bin.
+
+With the opposite rotation the residual phase is exp(j 2 pi s), which moves
+the target by 2 F x walk x 128 / 2^16 Doppler bins, that is 2F bins at walk
+1,024. The spectrum stays compact, so the right fold still wins and only the
+Doppler bin shows the error. The model confirms the convention. With
+exp(-j pi p / 32), targets of folds -1, 0, +1 and +2 at walk 1,024 stay in
+their Doppler bin. With the opposite sign they appear 2F bins away.
+
 Doppler FFT
 -----------
 
@@ -267,7 +357,11 @@ The W_8 multiplier handles exponents 1 and 3 by shifts and adds, with
 
 No product wider than 8 x 8 completes in one cycle anywhere in the design,
 so wider products are split into registered partial products and a complex
-multiplier takes four pipeline stages. The 64-entry delay line is a
+multiplier takes four pipeline stages. Each complex product is formed
+from three real products, C (x_I + x_Q) - x_Q (C + S) and
+C (x_I + x_Q) + x_I (S - C), whose integers equal the formula above. With
+the resampler's output bound no FFT word overflows, and the model checks
+every width. Outside that bound the words wrap. The 64-entry delay line is a
 ``fakeregfile_64x64`` (44 bits used) and the 32-entry line a
 ``fakeregfile_32x46``. A delay-line memory reads the entry after the one
 that it writes, so a read and a write never share an address. The output
@@ -317,7 +411,12 @@ Selector
 The top compares the four scores of a bin as unsigned integers. On a tie
 it prefers folds in the order 0, -1, +1, +2. The winner's spectrum goes
 east as 128 consecutive words with ``east_valid`` high, fold = winner's
-fold and Doppler bin 0 to 127. ``east_valid`` has no back-pressure.
+fold and Doppler bin 0 to 127. ``east_valid`` has no back-pressure. Each
+partition output is registered at the partition's channel mouth and again
+before the selector. The comparison takes two cycles, and the first east
+word of a bin leaves 3 cycles after the partitions' first ``out_spec_valid``.
+``east_data`` is 0 after the core reset and holds its last word while
+``east_valid`` is 0.
 
 Latency
 -------
@@ -334,6 +433,87 @@ Latency
    * - E0 of chirp 127 of window r to the first east word of bin r
      - 200 cycles
      - at most 190 cycles
+
+Reference model and test cases
+------------------------------
+
+The reference model is bit-accurate to the arithmetic of this
+specification and checks every intermediate word against its width. Its
+checks cover the FFT against a floating-point FFT, migrating and midway
+targets of every fold (walk 1,024), targets of 3 to 6 LSB, full-scale
+targets against a floating-point score, full-scale tones at every Doppler
+bin and at 45-degree phase steps, the selector tie order and the beam
+framing. Every check fails with a known fault injected (opposite rotation
+sign, no lane negation, six exponent bits, conjugated twiddles).
+
+Each case folder holds these files, one hexadecimal word a line after a
+first comment line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line
+     - Fields
+   * - ``west.hex``
+     - west sample, in stream order
+     - ``west_first`` [32], I [31:16], Q [15:0]
+   * - ``beams.hex``
+     - beam, in start order
+     - enable [27], length [26:16], walk [15:0]
+   * - ``starts.hex``
+     - beam, in start order
+     - index of the beam's first west sample
+   * - ``east.hex``
+     - expected east word
+     - I [47:29], Q [28:10], fold [9:7], Doppler bin [6:0]
+   * - ``meta.hex``
+     - four lines
+     - west samples, east words, beams, final framing error
+
+A beam's configuration must be held by the core registers when its first
+sample arrives. This includes beams that start after a missing
+``west_first``. The chirp of a west sample is the number of samples
+accepted since the core reset, modulo 128. The expected words assume the
+``TAPS`` value with which the cases were generated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bins
+     - Windows
+     - Contents
+   * - ``workload``
+     - 48
+     - 48
+     - three beams of 16, six targets of mixed folds each, noise
+   * - ``weak``
+     - 32
+     - 32
+     - targets of 3 to 6 LSB of every fold, centred and midway
+   * - ``migrate``
+     - 96
+     - 96
+     - targets of every fold at quarter-bin offsets, walks 512 to 4,096
+   * - ``fullscale``
+     - 64
+     - 64
+     - full-scale tones at 16 Doppler bins and 45-degree phases, full-scale
+       migrating targets
+   * - ``framing``
+     - 53
+     - 44
+     - samples before the first beam, early, missing and off-chirp
+       ``west_first``, a length below the minimum, a disabled beam
+   * - ``zeros``
+     - 48
+     - 48
+     - all-zero bins, walk 0, exact three-way and two-way ties
+   * - ``long_beams``
+     - 2,032
+     - 2,032
+     - beams of 8, 1,000 and 1,024 bins, light content
 
 Configuration ring
 ------------------
@@ -366,15 +546,19 @@ The ring is a 29-bit shift register clocked by ``ring_clk``. While
      - bins per chirp per unit fold, x 2^16, unsigned
      - as written
 
-A ``ring_update`` pulse (one ``ring_clk`` cycle with ``ring_shift`` at 0)
-copies bits 28:0 into a shadow register and raises a request, which a
+Every ``ring_clk`` edge with ``ring_update`` at 1 and ``ring_shift`` at 0
+is one update, and an update while shifting is ignored. An update copies
+bits 28:0 into a shadow register, with the length clamped to 8 to 1,024,
+and raises a request, which a
 two-flop synchroniser brings into ``clk``. On the rising edge of the
 synchronised request the core copies the shadow into its configuration
-registers, applies the clear bit, and raises an acknowledge, which a
+registers, applies the clear bit one cycle later (a framing error in that
+cycle wins over the clear), and raises an acknowledge, which a
 two-flop synchroniser brings back into ``ring_clk``. The ring side lowers
 the request when it sees the acknowledge, and the core lowers the
 acknowledge when it sees the request low. At the same update edge bit 28
-of the shift register is loaded with the synchronised framing error.
+of the shift register is loaded with the synchronised framing error. Bits
+26:16 read back the length as it was written, before clamping.
 
 The shadow register never changes while the request or the synchronised
 acknowledge is high. An update that arrives then is held: its data is
@@ -386,10 +570,17 @@ the core registers hold at its first sample.
 Resets
 ------
 
-``rst_n`` is asserted asynchronously, released through a two-flop
-synchroniser in ``clk``, then through a reset pipeline whose depth is
-equal for the top's logic and for every partition. ``ring_rst_n`` does the
-same in ``ring_clk``. Core flip-flops use the synchronised reset
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchroniser in ``clk``, whose flops both clear without a clock. A reset
+pipeline of three stages follows. The top's logic takes the third stage,
+and the partitions take the second and register it once at their port, so
+every core register leaves reset at the same edge, edge 6 when edge 1 is
+the first edge at which ``rst_n`` is sampled high. ``west_ready`` and
+``east_valid`` are gated by the synchroniser's output and fall as soon as
+``rst_n`` falls. ``ring_rst_n`` is synchronised the same way into
+``ring_clk``, with no pipeline, so the ring's registers are reset from the
+first ``ring_clk`` edge after ``ring_rst_n`` falls until the second edge
+after it rises. Core flip-flops use the synchronised reset
 synchronously. Every clock gate is held open while the reset is in effect,
 so that every register receives clock edges during reset. Memories are not
 cleared, and no reader uses a bank half or buffer half that has not been
@@ -424,8 +615,10 @@ reset values.
 Scan
 ----
 
-Every flip-flop except the first stage of each synchroniser is on a scan
-chain. A partition has eight chains, and the top threads each of its chains
+Every flip-flop is on a scan chain except the first stage of each data
+synchroniser and both stages of the two reset synchronisers, whose
+asynchronous clear has no scan flop in the kit. ``scan_mode`` bypasses the
+reset synchronisers, so those flops hold no state that a test needs. A partition has eight chains, and the top threads each of its chains
 0 to 7 through one chain of every partition and a segment of its own. Chain
 8 holds the ring domain. ``scan_mode`` bypasses the reset synchronisers and
 holds ``scan_out`` low when it is 0.
