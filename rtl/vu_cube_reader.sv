@@ -127,7 +127,8 @@ module vu_cube_reader (
     end
   end
 
-  // E0
+  // E0, banks of lanes outside the beam are not read, so that a bin still
+  // being written is never read in the same half
   assign read_enable = bank_active;
   assign read_address = chirp;
 
@@ -152,6 +153,7 @@ module vu_cube_reader (
     assign rotate_4[p] = window_rotate[2] ? rotate_2[(p + 4) % 8] : rotate_2[p];
   end
 
+  // the cycle after a window loads the masked zeros, so empty slots carry zero data
   vu_clock_gate u_window_gate (
     .clk         (clk),
     .enable      (read_valid | win_valid | ~reset_n),

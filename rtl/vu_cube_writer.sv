@@ -113,8 +113,8 @@ module vu_cube_writer (
     end
   end
 
-  // bin b may start once window b-13 has been read in full; one cycle
-  // of lag is safe because bin starts are at least 128 samples apart
+  // bin b may start once window b-13 has been read in full. The flag lags
+  // by one cycle, which is safe because bin starts are 128 samples apart
   assign bins_ahead = next_bin - windows_done;
 
   always_ff @(posedge clk) begin

@@ -200,6 +200,8 @@ module vu_fft (
   );
 
   // radix-2 step, its register drives the outputs
+  // word 0 of a frame leaves 146 cycles after its index 0 arrives, and the other
+  // 127 words follow on consecutive cycles
   vu_fft_stage #(.WIDTH(27), .DEPTH(1), .ROTATE(1'b0), .SWAP(1'b0)) u_stage7 (
     .clk        (clk),
     .rst_n      (rst_n),

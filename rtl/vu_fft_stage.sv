@@ -42,9 +42,9 @@ module vu_fft_stage #(
   assign second_half = index_in[SPAN];
   assign previous_frame = index_in < 7'(DEPTH);
 
-  // -j on the second half of the odd blocks of the previous stage, split in two
-  // to keep a multiplexer out of the delay-line loop: the previous stage has already
-  // swapped I and Q of these words, and here the sign is chosen after the adders
+  // -j on the second half of the odd blocks of the previous stage. The previous
+  // stage has already swapped I and Q of these words and the sign is chosen after
+  // the adders, which keeps a multiplexer out of the delay-line loop.
   generate
     if (ROTATE) begin : g_rotate
       assign rotate = second_half & index_in[SPAN+1];

@@ -119,7 +119,7 @@ module vu_resampler #(
   assign start_fraction = fold_double ? {in_walk[8:0], 1'b0} : in_walk[9:0];
   assign start_inexact = start_fraction != 10'd0;
   assign start_above = start_whole > 7'(WHOLE_MAX);
-  assign start_below = (start_whole > 7'(BELOW)) || ((start_whole == 7'(BELOW)) && start_inexact);
+  assign start_below = start_whole >= 7'(BELOW);
 
   always_comb begin
     if (fold_minus) begin
@@ -160,10 +160,10 @@ module vu_resampler #(
 
   // tap select, tap t reads lane select + t (E4)
 
-  logic [31:0] tap_now [TAPS];
-  logic [31:0] tap_e4 [TAPS];
-  logic [4:0]  phase_e4;
-  logic        valid_e4;
+  logic [TAPS-1:0][31:0] tap_now;
+  logic [TAPS-1:0][31:0] tap_e4;
+  logic [4:0]            phase_e4;
+  logic                  valid_e4;
 
   for (genvar t = 0; t < TAPS; t++) begin : g_tap
     always_comb begin
@@ -185,9 +185,9 @@ module vu_resampler #(
 
   // weight partial products (E5), index 0 for Q and 1 for I
 
-  logic [16*TAPS-1:0] coef;
-  logic [63:0]        weight_parts_e5 [TAPS][2];
-  logic [4:0]         phase_e5;
+  logic [16*TAPS-1:0]         coef;
+  logic [TAPS-1:0][1:0][63:0] weight_parts_e5;
+  logic [4:0]                 phase_e5;
 
   vu_resample_coef_rom #(
     .TAPS (TAPS)
@@ -196,11 +196,14 @@ module vu_resampler #(
     .coef  (coef)
   );
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TAPS; t++) begin
+  for (genvar t = 0; t < TAPS; t++) begin : g_weight
+    always_ff @(posedge clk) begin
       weight_parts_e5[t][0] <= split_16x16(tap_e4[t][15:0], coef[16*t +: 16]);
       weight_parts_e5[t][1] <= split_16x16(tap_e4[t][31:16], coef[16*t +: 16]);
     end
+  end
+
+  always_ff @(posedge clk) begin
     phase_e5 <= phase_e4;
   end
 
@@ -217,25 +220,24 @@ module vu_resampler #(
     return count;
   endfunction
 
+  // rounding 2^9, and one for each inverted row of a negated tap
   localparam int TAP_ROWS = 3 * TAPS + 1;
   localparam logic [30:0] TAP_CONSTANT = 31'(512 + 3 * negated_taps());
 
-  logic [31*TAP_ROWS-1:0] tap_rows [2];
-  logic [30:0]            tap_sum [2];
-  logic [30:0]            tap_carry [2];
-  logic [30:0]            tap_sum_e6 [2];
-  logic [30:0]            tap_carry_e6 [2];
-  logic [4:0]             phase_e6;
+  logic [1:0][31*TAP_ROWS-1:0] tap_rows;
+  logic [1:0][30:0]            tap_sum;
+  logic [1:0][30:0]            tap_carry;
+  logic [1:0][30:0]            tap_sum_e6;
+  logic [1:0][30:0]            tap_carry_e6;
+  logic [4:0]                  phase_e6;
 
-  always_comb begin
-    for (int part = 0; part < 2; part++) begin
-      tap_rows[part][31*3*TAPS +: 31] = TAP_CONSTANT;
-      for (int t = 0; t < TAPS; t++) begin
-        if ((t - CENTRE) % 2 != 0) begin
-          tap_rows[part][31*3*t +: 93] = ~rows_16x16(weight_parts_e5[t][part]);
-        end else begin
-          tap_rows[part][31*3*t +: 93] = rows_16x16(weight_parts_e5[t][part]);
-        end
+  for (genvar part = 0; part < 2; part++) begin : g_tap_rows
+    assign tap_rows[part][31*3*TAPS +: 31] = TAP_CONSTANT;
+    for (genvar t = 0; t < TAPS; t++) begin : g_tap
+      if ((t - CENTRE) % 2 != 0) begin : g_negated
+        assign tap_rows[part][31*3*t +: 93] = ~rows_16x16(weight_parts_e5[t][part]);
+      end else begin : g_plain
+        assign tap_rows[part][31*3*t +: 93] = rows_16x16(weight_parts_e5[t][part]);
       end
     end
   end
@@ -259,8 +261,8 @@ module vu_resampler #(
 
   // tap sum rounded to 21 bits (E7)
 
-  logic [20:0] sample_e7 [2];
-  logic [4:0]  phase_e7;
+  logic [1:0][20:0] sample_e7;
+  logic [4:0]       phase_e7;
 
   always_ff @(posedge clk) begin
     sample_e7[0] <= 21'((tap_sum_e6[0] + tap_carry_e6[0]) >> 10);
@@ -272,7 +274,7 @@ module vu_resampler #(
 
   logic signed [15:0] rot_cos;
   logic signed [15:0] rot_sin;
-  logic [95:0]        rotate_parts_e8 [4];
+  logic [3:0][95:0]   rotate_parts_e8;
 
   vu_resample_rot_rom u_rot_rom (
     .phase   (phase_e7),
@@ -287,12 +289,13 @@ module vu_resampler #(
     rotate_parts_e8[3] <= split_21x16(sample_e7[0], rot_cos);
   end
 
-  // rotated sample in carry-save form (E9): I x cos - Q x sin and I x sin + Q x cos
+  // Rotated sample in carry-save form (E9): I x cos - Q x sin and I x sin + Q x cos.
+  // The constant 8197 is the rounding 2^13 plus one for each of the five inverted rows.
 
-  logic [34:0] rotated_sum [2];
-  logic [34:0] rotated_carry [2];
-  logic [34:0] rotated_sum_e9 [2];
-  logic [34:0] rotated_carry_e9 [2];
+  logic [1:0][34:0] rotated_sum;
+  logic [1:0][34:0] rotated_carry;
+  logic [1:0][34:0] rotated_sum_e9;
+  logic [1:0][34:0] rotated_carry_e9;
 
   vu_fold_compress #(
     .WIDTH (35),

@@ -45,14 +45,19 @@ module vu_scorer (
     return result;
   endfunction
 
+  // sum segments and the steps that settle their carries
+  localparam int SEGMENT = 20;
+  localparam int SEGMENTS = 6;
+  localparam int SETTLE = SEGMENTS - 1;
+
   // stage valids and frame marks
 
-  logic       valid [1:8];
-  logic       first [1:8];
-  logic       last [1:8];
-  logic       sum_last;
-  logic       total_valid;
-  logic       exponent_valid;
+  logic valid [1:8];
+  logic first [1:8];
+  logic last [1:8];
+  logic sum_last;
+  logic settling [1:SETTLE];
+  logic exponent_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,7 +65,9 @@ module vu_scorer (
         valid[stage] <= 1'b0;
       end
       sum_last <= 1'b0;
-      total_valid <= 1'b0;
+      for (int step = 1; step <= SETTLE; step++) begin
+        settling[step] <= 1'b0;
+      end
       exponent_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
@@ -69,8 +76,11 @@ module vu_scorer (
         valid[stage] <= valid[stage-1];
       end
       sum_last <= valid[8] & last[8];
-      total_valid <= sum_last;
-      exponent_valid <= total_valid;
+      settling[1] <= sum_last;
+      for (int step = 2; step <= SETTLE; step++) begin
+        settling[step] <= settling[step-1];
+      end
+      exponent_valid <= settling[SETTLE];
       out_valid <= exponent_valid;
     end
   end
@@ -127,12 +137,11 @@ module vu_scorer (
 
   // power, 25 bits (4)
 
+  logic [24:0] power_sum;
+  logic [24:0] power_carry;
   logic [24:0] power_now;
   logic [24:0] power;
   logic [3:0]  norm_4;
-
-  logic [24:0] power_sum;
-  logic [24:0] power_carry;
 
   vu_fold_compress #(
     .WIDTH (25),
@@ -197,9 +206,6 @@ module vu_scorer (
   // Exact sum in five segments of 20 bits and one of 18 (9). The carry out of
   // each segment is registered and enters the segment above with the next term.
 
-  localparam int SEGMENT = 20;
-  localparam int SEGMENTS = 6;
-
   logic [117:0] term_wide;
 
   assign term_wide = 118'(term);
@@ -241,57 +247,64 @@ module vu_scorer (
     end
   end
 
-  // total with the pending carries settled by carry select (10)
+  // Total held apart from the running sum (10 to 14). Every cycle each segment
+  // takes in the carry pending from the segment below, so after the load and
+  // four more cycles no carry is left, whatever the data.
 
   logic [117:0] total;
-  logic [117:0] settled;
+  logic         settle_step;
 
-  assign settled[SEGMENT-1:0] = g_segment[0].value;
+  always_comb begin
+    settle_step = sum_last;
+    for (int step = 1; step < SETTLE; step++) begin
+      settle_step = settle_step | settling[step];
+    end
+  end
 
-  for (genvar index = 1; index < SEGMENTS; index++) begin : g_settle
+  for (genvar index = 0; index < SEGMENTS; index++) begin : g_settle
     localparam int LOW = SEGMENT * index;
     localparam int SIZE = (index == SEGMENTS - 1) ? 118 - LOW : SEGMENT;
     localparam int SPAN = (index == SEGMENTS - 1) ? SIZE : SIZE + 1;
 
+    logic [SIZE-1:0] base;
     logic            pending;
-    logic [SPAN-1:0] plain;
-    logic [SPAN-1:0] chosen;
+    logic [SPAN-1:0] next;
 
-    assign pending = g_segment[index-1].g_carry.carry_out;
-    assign plain = SPAN'(g_segment[index].value) + SPAN'(pending);
+    assign base = sum_last ? g_segment[index].value : total[LOW +: SIZE];
 
-    if (index == 1) begin : g_first
-      assign chosen = plain;
-    end else begin : g_select
-      logic [SPAN-1:0] raised;
-      assign raised = SPAN'(g_segment[index].value) + SPAN'({pending, ~pending});
-      logic          below;
-      // an and-or select keeps the two adders apart, a multiplexer would be merged into one adder behind the late carry
-      assign below = g_settle[index-1].g_ripple.ripple;
-      assign chosen = ({SPAN{below}} & raised) | ({SPAN{~below}} & plain);
+    if (index == 0) begin : g_bottom
+      assign pending = 1'b0;
+    end else begin : g_upper
+      assign pending = sum_last ? g_segment[index-1].g_carry.carry_out : g_settle[index-1].g_carry.carry_out;
     end
 
-    assign settled[LOW +: SIZE] = SIZE'(chosen);
+    assign next = SPAN'(base) + SPAN'(pending);
 
-    if (index < SEGMENTS - 1) begin : g_ripple
-      logic ripple;
-      assign ripple = chosen[SIZE];
+    always_ff @(posedge clk) begin
+      if (settle_step) begin
+        total[LOW +: SIZE] <= SIZE'(next);
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (sum_last) begin
-      total <= settled;
+    if (index < SEGMENTS - 1) begin : g_carry
+      logic carry_out;
+      always_ff @(posedge clk) begin
+        if (settle_step) begin
+          carry_out <= next[SIZE];
+        end
+      end
     end
   end
 
-  // exponent (11) and score word (12)
+  // exponent (15) and score word (16)
 
   logic [6:0]  exponent;
   logic [24:0] mantissa;
 
   always_ff @(posedge clk) begin
-    exponent <= excess_118(total);
+    if (settling[SETTLE]) begin
+      exponent <= excess_118(total);
+    end
   end
 
   assign mantissa = 25'(total >> exponent);
@@ -304,7 +317,11 @@ module vu_scorer (
     end
   end
 
-  assign busy = valid[1] | valid[2] | valid[3] | valid[4] | valid[5] | valid[6] | valid[7] | valid[8]
-              | sum_last | total_valid | exponent_valid | out_valid;
+  always_comb begin
+    busy = settle_step | settling[SETTLE] | exponent_valid | out_valid;
+    for (int stage = 1; stage <= 8; stage++) begin
+      busy = busy | valid[stage];
+    end
+  end
 
 endmodule

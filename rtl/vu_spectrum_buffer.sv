@@ -1,5 +1,5 @@
 module vu_spectrum_buffer #(
-  parameter int READ_DELAY = 14
+  parameter int READ_DELAY = 18
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -38,7 +38,8 @@ module vu_spectrum_buffer #(
     end
   end
 
-  // readout starts READ_DELAY cycles after the last write of a bin
+  // Readout starts READ_DELAY cycles after the last write of a bin. The default
+  // puts the first word four cycles after the score word of the same bin.
 
   logic       waiting;
   logic [4:0] wait_count;
