@@ -165,6 +165,10 @@ module oronsay_vu_tb;
 
   // run settings
   string test_name = "";
+
+  // with scan_mode at 1 the reset synchronisers are bypassed, so the first
+  // window read comes two edges earlier
+  longint first_read_edge = 6;
   string case_name = "";
   int seed = 1;
   real period_ns = 0.8333;
@@ -282,7 +286,7 @@ module oronsay_vu_tb;
 
   function automatic bit in_zone(longint edge_number);
     longint offset;
-    offset = ((edge_number - 6) % 128 + 128) % 128;
+    offset = ((edge_number - first_read_edge) % 128 + 128) % 128;
     return offset > 128 - ZONE;
   endfunction
 
@@ -512,12 +516,12 @@ module oronsay_vu_tb;
       slot_previous++;
       return;
     end
-    slot = (complete_edge[need] + ZONE - 6 + 127) / 128;
+    slot = (complete_edge[need] + ZONE - first_read_edge + 127) / 128;
     if (slot < slot_previous + 1) begin
       slot = slot_previous + 1;
     end
     slot_previous = slot;
-    latency = edge_count - (6 + 128 * slot + 127);
+    latency = edge_count - (first_read_edge + 128 * slot + 127);
     if (complete_unsure[need]) begin
       latency_unsure++;
       return;
@@ -566,7 +570,7 @@ module oronsay_vu_tb;
       if ($isunknown({west_ready, east_valid, scan_out})) begin
         fail("unknown value on west_ready, east_valid or scan_out");
       end
-      if (scan_out !== 9'd0) begin
+      if (!scan_mode && scan_out !== 9'd0) begin
         fail("scan_out is not held low with scan_mode at 0");
       end
       if (reset_watch && west_ready !== 1'b0) begin
@@ -1263,6 +1267,10 @@ module oronsay_vu_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = test_name == "stalls" ? "workload" : (test_name == "resets" ? "framing" : test_name);
+    end
+    if ($test$plusargs("bypass")) begin
+      scan_mode = 1'b1;
+      first_read_edge = 4;
     end
     period_ps = int'(period_ns * 1000.0);
     clk_high_ps = (period_ps + 1) / 2;
