@@ -261,32 +261,36 @@ module vu_resampler #(
 
   // tap sum rounded to 21 bits (E7)
 
-  logic [1:0][20:0] sample_e7;
-  logic [4:0]       phase_e7;
-
-  always_ff @(posedge clk) begin
-    sample_e7[0] <= 21'((tap_sum_e6[0] + tap_carry_e6[0]) >> 10);
-    sample_e7[1] <= 21'((tap_sum_e6[1] + tap_carry_e6[1]) >> 10);
-    phase_e7 <= phase_e6;
-  end
-
-  // rotation partial products (E8): I x cos, Q x sin, I x sin, Q x cos
-
+  // the rotation table is read a stage early, so that no table lookup
+  // shares a cycle with the partial products
+  logic [1:0][20:0]   sample_e7;
   logic signed [15:0] rot_cos;
   logic signed [15:0] rot_sin;
-  logic [3:0][95:0]   rotate_parts_e8;
+  logic signed [15:0] rot_cos_e7;
+  logic signed [15:0] rot_sin_e7;
 
   vu_resample_rot_rom u_rot_rom (
-    .phase   (phase_e7),
+    .phase   (phase_e6),
     .rot_cos (rot_cos),
     .rot_sin (rot_sin)
   );
 
   always_ff @(posedge clk) begin
-    rotate_parts_e8[0] <= split_21x16(sample_e7[1], rot_cos);
-    rotate_parts_e8[1] <= split_21x16(sample_e7[0], rot_sin);
-    rotate_parts_e8[2] <= split_21x16(sample_e7[1], rot_sin);
-    rotate_parts_e8[3] <= split_21x16(sample_e7[0], rot_cos);
+    sample_e7[0] <= 21'((tap_sum_e6[0] + tap_carry_e6[0]) >> 10);
+    sample_e7[1] <= 21'((tap_sum_e6[1] + tap_carry_e6[1]) >> 10);
+    rot_cos_e7 <= rot_cos;
+    rot_sin_e7 <= rot_sin;
+  end
+
+  // rotation partial products (E8): I x cos, Q x sin, I x sin, Q x cos
+
+  logic [3:0][95:0] rotate_parts_e8;
+
+  always_ff @(posedge clk) begin
+    rotate_parts_e8[0] <= split_21x16(sample_e7[1], rot_cos_e7);
+    rotate_parts_e8[1] <= split_21x16(sample_e7[0], rot_sin_e7);
+    rotate_parts_e8[2] <= split_21x16(sample_e7[1], rot_sin_e7);
+    rotate_parts_e8[3] <= split_21x16(sample_e7[0], rot_cos_e7);
   end
 
   // Rotated sample in carry-save form (E9): I x cos - Q x sin and I x sin + Q x cos.
