@@ -129,8 +129,10 @@ A sample is taken at a rising edge of ``clk`` where ``west_valid`` and
 and ``west_data`` and ``west_first`` are ignored while it is 0. The block
 expects the samples of one range bin as 128 consecutive samples in chirp
 order, and the range bins of a beam in order. ``west_ready`` may be low
-for any number of cycles. It is low while ``rst_n`` is asserted and until
-the reset pipeline releases, and while the cube ring has no free slot.
+for any number of cycles. It is low from the first edge after ``rst_n``
+falls until one edge after the reset pipeline releases, and while the cube
+ring has no free slot. A sample taken at the first edge after ``rst_n``
+falls is lost in the reset.
 At full input rate (``west_valid`` always 1) ``west_ready`` stays high once
 the first windows are read, because a bin is read every 128 cycles.
 

@@ -147,8 +147,8 @@ Cube writer and window reader
 
 The writer accepts one sample a cycle behind a two-entry skid buffer.
 ``west_ready`` is low while the ring has no free slot for the next bin and
-while the core reset is in effect (from the moment ``rst_n`` falls until
-the reset pipeline releases). A sample taken at edge t is written into its
+while the core reset is in effect (from the first edge after ``rst_n``
+falls until one edge after the reset pipeline releases). A sample taken at edge t is written into its
 bank at edge t + 2. A bin is complete when its chirp 127 is written. Bin b
 may be written once window b-13 has been read in full, so the writer runs
 up to eight bins ahead of the reader.
@@ -576,8 +576,10 @@ pipeline of three stages follows. The top's logic takes the third stage,
 and the partitions take the second and register it once at their port, so
 every core register leaves reset at the same edge, edge 6 when edge 1 is
 the first edge at which ``rst_n`` is sampled high. ``west_ready`` and
-``east_valid`` are gated by the synchroniser's output and fall as soon as
-``rst_n`` falls. ``ring_rst_n`` is synchronised the same way into
+``east_valid`` are gated by a register beside each port that copies the
+synchroniser's output, so they fall at the first edge after ``rst_n``
+falls, ahead of the pipeline. A sample taken at that edge is lost in the
+reset. The west port opens at edge 6, one edge after the logic. ``ring_rst_n`` is synchronised the same way into
 ``ring_clk``, with no pipeline, so the ring's registers are reset from the
 first ``ring_clk`` edge after ``ring_rst_n`` falls until the second edge
 after it rises. Core flip-flops use the synchronised reset

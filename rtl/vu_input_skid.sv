@@ -17,8 +17,15 @@ module vu_input_skid (
   logic [31:0] skid_data;
   logic        accept;
   logic        head_free;
+  logic        west_open;
 
-  assign west_ready = port_enable & ~skid_valid;
+  // a local copy of the port enable keeps the reset controller's long wire
+  // off the output path
+  always_ff @(posedge clk) begin
+    west_open <= port_enable;
+  end
+
+  assign west_ready = west_open & ~skid_valid;
   assign accept = west_valid & west_ready;
   assign head_free = ~head_valid | take;
 

@@ -19,6 +19,7 @@ module vu_output_select (
   logic [1:0] select;
   logic [6:0] doppler;
   logic       east_valid_q;
+  logic       east_open;
   logic       east_clk;
 
   logic at_least_1_0;
@@ -119,6 +120,12 @@ module vu_output_select (
     end
   end
 
-  assign east_valid = east_valid_q & port_enable;
+  // a local copy of the port enable keeps the reset controller's long wire
+  // off the output path
+  always_ff @(posedge clk) begin
+    east_open <= port_enable;
+  end
+
+  assign east_valid = east_valid_q & east_open;
 
 endmodule

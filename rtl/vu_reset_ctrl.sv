@@ -30,7 +30,7 @@ module vu_reset_ctrl (
   assign fold_reset_n = core_pipe[1];
   assign core_reset_n = core_pipe[2];
 
-  // ports close with the synchroniser, ahead of the pipeline
+  // ports close one edge after the synchroniser, ahead of the pipeline
   assign port_enable = core_sync_n & core_pipe[2];
 
   // ring reset
