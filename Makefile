@@ -1,0 +1,146 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+export FLOW_HOME
+
+BUILD_DIR := build
+STAGE := $(PYTHON) flow/common/stage.py
+
+# The platform sets DONT_USE_CELLS itself, so the lists go on make's command
+# line. DFFHQx4 has no scan twin; scan flops and clock gates come from the
+# flow, and after the scan swap the resizer may size scan flops. ABC's
+# buffers are removed ahead of global placement, so they take no SLVT.
+DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* BUF*_ASAP7_75t_SL
+DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+.PHONY: all ci
+all: ci
+ci: ci-flow
+
+# model tables and test cases
+.PHONY: model
+model:
+	$(PYTHON) model/gen_tables.py && $(PYTHON) model/gen_cases.py
+
+# vu_fold
+
+FOLD_CONFIG := flow/vu_fold/config.mk
+FOLD_DIR := $(BUILD_DIR)/vu_fold
+FOLD_WORK := $(CURDIR)/$(FOLD_DIR)/orfs
+FOLD_RESULTS := $(FOLD_WORK)/results/asap7/vu_fold/base
+FOLD_REPORTS := $(FOLD_WORK)/reports/asap7/vu_fold/base
+FOLD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(FOLD_CONFIG) WORK_HOME=$(FOLD_WORK) NUM_CORES=$(NUM_CORES)
+FOLD_GROUPS := design,macros,every stage
+
+.PHONY: vu_fold-synth vu_fold-floorplan vu_fold-place vu_fold-report vu_fold-check
+
+vu_fold-synth:
+	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-yosys-canonicalize
+	$(STAGE) vu_fold-synth $(FOLD_DIR)/synth/stamp \
+	  --input $(FOLD_RESULTS)/1_1_yosys_canonicalize.rtlil constraints/vu_fold_func.sdc \
+	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),synthesis" \
+	  --key "$(DONT_USE_SYNTH)" \
+	  --output $(FOLD_DIR)/synth/1_synth.odb $(FOLD_DIR)/synth/cells.rpt \
+	  -- $(MAKE) --no-print-directory vu_fold-synth-run
+
+.PHONY: vu_fold-synth-run
+vu_fold-synth-run:
+	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-yosys do-1_synth
+	mkdir -p $(FOLD_DIR)/synth
+	cp $(FOLD_RESULTS)/1_2_yosys.v $(FOLD_RESULTS)/1_synth.odb $(FOLD_RESULTS)/1_synth.sdc \
+	  $(FOLD_REPORTS)/synth_stat.txt $(FOLD_DIR)/synth/
+	$(PYTHON) flow/common/synth_cells.py $(FOLD_DIR)/synth/1_2_yosys.v \
+	  $(FOLD_DIR)/synth/synth_stat.txt > $(FOLD_DIR)/synth/cells.rpt
+
+vu_fold-floorplan: vu_fold-synth
+	$(STAGE) vu_fold-floorplan $(FOLD_DIR)/floorplan/stamp \
+	  --input $(FOLD_DIR)/synth/1_synth.odb $(FOLD_DIR)/synth/1_synth.sdc \
+	    flow/vu_fold/floorplan.tcl flow/vu_fold/pins.tcl flow/vu_fold/macros.tcl \
+	    flow/vu_fold/pdn.tcl flow/vu_fold/footprint.tcl scripts/scan_stitch.tcl \
+	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),floorplan,scan" \
+	  --key "$(DONT_USE_LAYOUT)" "$(NUM_CORES)" \
+	  --output $(FOLD_DIR)/floorplan/2_floorplan.odb \
+	  -- $(MAKE) --no-print-directory vu_fold-floorplan-run
+
+.PHONY: vu_fold-floorplan-run
+vu_fold-floorplan-run:
+	mkdir -p $(FOLD_RESULTS) $(FOLD_DIR)/floorplan
+	cp $(FOLD_DIR)/synth/1_synth.odb $(FOLD_DIR)/synth/1_synth.sdc $(FOLD_RESULTS)/
+	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-floorplan
+	cp $(FOLD_RESULTS)/2_floorplan.odb $(FOLD_RESULTS)/2_floorplan.sdc \
+	  $(FOLD_REPORTS)/floorplan_size.rpt $(FOLD_REPORTS)/scan_swap.rpt $(FOLD_DIR)/floorplan/
+
+vu_fold-place: vu_fold-floorplan
+	$(STAGE) vu_fold-place $(FOLD_DIR)/place/stamp \
+	  --input $(FOLD_DIR)/floorplan/2_floorplan.odb $(FOLD_DIR)/floorplan/2_floorplan.sdc \
+	    flow/vu_fold/post_global_place.tcl scripts/scan_stitch.tcl \
+	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),scan,placement" \
+	  --key "$(DONT_USE_LAYOUT)" "$(NUM_CORES)" \
+	  --output $(FOLD_DIR)/place/3_place.odb \
+	  -- $(MAKE) --no-print-directory vu_fold-place-run
+	$(MAKE) --no-print-directory vu_fold-report
+
+.PHONY: vu_fold-place-run
+vu_fold-place-run:
+	mkdir -p $(FOLD_RESULTS) $(FOLD_DIR)/place
+	cp $(FOLD_DIR)/floorplan/2_floorplan.odb $(FOLD_DIR)/floorplan/2_floorplan.sdc $(FOLD_RESULTS)/
+	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-place
+	cp $(FOLD_RESULTS)/3_place.odb $(FOLD_RESULTS)/3_place.sdc $(FOLD_REPORTS)/scan_chains.rpt \
+	  $(FOLD_DIR)/place/
+
+# timing, utilization, cells, scan and congestion after placement, and a picture
+vu_fold-report:
+	$(STAGE) vu_fold-report $(FOLD_DIR)/report/stamp \
+	  --input $(FOLD_DIR)/place/3_place.odb $(FOLD_DIR)/place/3_place.sdc \
+	    $(FOLD_DIR)/place/scan_chains.rpt flow/common/report.tcl flow/common/image.tcl \
+	  --key "$(NUM_CORES)" \
+	  --output $(FOLD_DIR)/place/report.txt $(FOLD_DIR)/place/place.png \
+	  -- $(MAKE) --no-print-directory vu_fold-report-run
+
+.PHONY: vu_fold-report-run
+vu_fold-report-run:
+	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl \
+	  RUN_LOG_NAME_STEM=report REPORT_DB=$(CURDIR)/$(FOLD_DIR)/place/3_place.odb \
+	  REPORT_SDC=$(CURDIR)/$(FOLD_DIR)/place/3_place.sdc \
+	  REPORT_CHAINS=$(CURDIR)/$(FOLD_DIR)/place/scan_chains.rpt \
+	  REPORT_FILE=$(CURDIR)/$(FOLD_DIR)/place/report.txt
+	IMAGE_DB=$(FOLD_DIR)/place/3_place.odb IMAGE_FILE=$(FOLD_DIR)/place/place.png IMAGE_HEIGHT=640 \
+	  IMAGE_BLOCKS="u_resampler u_fft u_scorer u_spectrum_buffer" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui flow/common/image.tcl > $(FOLD_DIR)/place/image.log 2>&1
+	test -s $(FOLD_DIR)/place/place.png
+
+# floorplan and scan targets held against the placed database
+vu_fold-check:
+	CHECK_DB=$(FOLD_DIR)/place/3_place.odb CHECK_CONFIG=$(FOLD_CONFIG) \
+	  CHECK_REPORT=$(FOLD_DIR)/place/report.txt \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The check fails on a moved macro, on a report without its congestion
+# section and on a missing database.
+.PHONY: vu_fold-check-fails
+vu_fold-check-fails:
+	mkdir -p $(FOLD_DIR)/check
+	MOVE_SOURCE=$(FOLD_DIR)/place/3_place.odb MOVE_TARGET=$(FOLD_DIR)/check/moved_macro.odb \
+	  openroad -no_init -exit flow/common/move_macro.tcl > $(FOLD_DIR)/check/moved_macro.log 2>&1
+	! CHECK_DB=$(FOLD_DIR)/check/moved_macro.odb CHECK_CONFIG=$(FOLD_CONFIG) \
+	  CHECK_REPORT=$(FOLD_DIR)/place/report.txt \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FOLD_DIR)/check/moved_macro.txt 2>&1
+	grep FAIL $(FOLD_DIR)/check/moved_macro.txt
+	sed '/^== congestion/d' $(FOLD_DIR)/place/report.txt > $(FOLD_DIR)/check/report_cut.txt
+	! CHECK_DB=$(FOLD_DIR)/place/3_place.odb CHECK_CONFIG=$(FOLD_CONFIG) \
+	  CHECK_REPORT=$(FOLD_DIR)/check/report_cut.txt \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FOLD_DIR)/check/report_cut.txt.log 2>&1
+	grep FAIL $(FOLD_DIR)/check/report_cut.txt.log
+	! CHECK_DB=$(FOLD_DIR)/check/absent.odb CHECK_CONFIG=$(FOLD_CONFIG) \
+	  CHECK_REPORT=$(FOLD_DIR)/place/report.txt \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FOLD_DIR)/check/absent.txt 2>&1
+	grep FAIL $(FOLD_DIR)/check/absent.txt
+
+# what CI runs for the flow
+.PHONY: ci-flow
+ci-flow: vu_fold-place
+	$(MAKE) --no-print-directory vu_fold-check
+	$(MAKE) --no-print-directory vu_fold-check-fails
+
+-include flow/oronsay_vu/rules.mk

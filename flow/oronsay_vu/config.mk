@@ -1,0 +1,65 @@
+ROOT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export ROOT_DIR
+export TOP_FLOW_DIR := $(ROOT_DIR)/flow/oronsay_vu
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = oronsay_vu
+export DESIGN_NICKNAME = oronsay_vu
+export VERILOG_FILES = $(TOP_VERILOG_FILES)
+export SDC_FILE = $(ROOT_DIR)/constraints/oronsay_vu_func.sdc
+
+# macros: the cube banks and the partition's abstract
+BANK_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+VU_FOLD_VIEWS ?= $(ROOT_DIR)/build/oronsay_vu/abstract
+export VU_FOLD_LEF := $(VU_FOLD_VIEWS)/vu_fold.lef
+export ADDITIONAL_LEFS = $(BANK_LEF) $(VU_FOLD_LEF)
+export ADDITIONAL_LIBS = $(BANK_LIB) $(VU_FOLD_VIEWS)/vu_fold_slow.lib
+# neither the register files nor the partition's abstract have a layout here
+export GDS_ALLOW_EMPTY = fake.*|vu_fold
+
+# every stage, as in the partition
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB) $(VU_FOLD_VIEWS)/vu_fold_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB) $(VU_FOLD_VIEWS)/vu_fold_fast.lib
+export ASAP7_USE_VT = LVT RVT SLVT
+export OR_SEED = 7
+
+# synthesis, as in the partition
+export SYNTH_HDL_FRONTEND = slang
+# every module kept, so that the distribution registers keep their names
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_REPEATABLE_BUILD = 1
+export SYNTH_CANONICALIZE_TCL = $(ROOT_DIR)/flow/common/synth_canonicalize.tcl
+export CLOCK_GATE_VIEW = $(ROOT_DIR)/flow/common/vu_clock_gate.v
+
+# floorplan
+# channels of at most 12 um; the strip is as tall as the window buses need
+# or as the 1.6 : 1 outline asks, whichever is more
+export TOP_CHANNEL_UM ?= 12
+export TOP_STRIP_UM ?= 64
+export DIE_AREA := $(shell python3 $(TOP_FLOW_DIR)/outline.py $(VU_FOLD_LEF) die)
+export CORE_AREA := $(shell python3 $(TOP_FLOW_DIR)/outline.py $(VU_FOLD_LEF) core)
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan: nine chains, synchronisers' first stages left out
+export SCAN_SCRIPT = $(ROOT_DIR)/scripts/scan_stitch.tcl
+export SCAN_ENABLE = scan_en
+export SCAN_EXCLUDE = *_sync/stage1*
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY ?= 0.45
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl

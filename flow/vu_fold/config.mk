@@ -1,0 +1,101 @@
+FOLD_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FOLD_ROOT_DIR := $(abspath $(FOLD_FLOW_DIR)/../..)
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = vu_fold
+# build folders follow the partition's name
+export DESIGN_NICKNAME = vu_fold
+# slang elaborates vu_fold's hierarchy out of the project's RTL
+export VERILOG_FILES = $(sort $(wildcard $(FOLD_ROOT_DIR)/rtl/*.sv))
+# the flow times the functional mode with scan_en left free
+export SDC_FILE = $(FOLD_ROOT_DIR)/constraints/vu_fold_func.sdc
+
+# macros
+# the kit's register files behind the RAM wrappers, typical view only
+FOLD_MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(FOLD_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(FOLD_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# register files have no layout in the kit
+export GDS_ALLOW_EMPTY = fake.*
+
+# every stage
+# the slow corner sets the clock; the fast corner joins at clock tree synthesis
+export CORNER = WC
+# LVT first, for the flops and clock buffers; SLVT for critical paths only
+export ASAP7_USE_VT = LVT RVT SLVT
+# fixed seed for the detailed router, so that runs repeat exactly
+export OR_SEED = 7
+
+# synthesis
+# slang reads the SystemVerilog as the simulators do
+export SYNTH_HDL_FRONTEND = slang
+# keep the large modules, so that cells carry their block's name; modules
+# under 1,000 gate equivalents (tables, adders) join their parent, because
+# ABC maps a kept module as if its inputs arrived at the clock edge
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+# no adder map: the stock FAx1/HAxp5 chains are too slow for 8x8 products
+export ADDER_MAP_FILE =
+# one technology mapping only, by the ABC delay script below
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+# strip source locations, so that the canonical netlist hashes the same
+export SYNTH_REPEATABLE_BUILD = 1
+# replaces vu_clock_gate by the ICG cell and keeps synchronisers
+export SYNTH_CANONICALIZE_TCL = $(FOLD_ROOT_DIR)/flow/common/synth_canonicalize.tcl
+# the clock gate's netlist view, an ICGx1_ASAP7_75t_R with SE on test_enable
+export CLOCK_GATE_VIEW = $(FOLD_ROOT_DIR)/flow/common/vu_clock_gate.v
+
+# floorplan
+# core from the synthesized area at 54% (cells, scan twins, taps and macros),
+# 1.3 times as tall as wide, with a margin of 8 rows for the pins' wiring
+export FP_UTILIZATION = 54
+export FP_ASPECT_RATIO = 1.3
+export FP_MARGIN = 2.16
+# sets DIE_AREA and CORE_AREA from those, and reports the derivation
+export PRE_FLOORPLAN_TCL = $(FOLD_FLOW_DIR)/floorplan.tcl
+# pins on tracks at the edges that face their partners at the top, then the
+# scan swap, both ahead of the floorplan's timing repair
+export FOOTPRINT_TCL = $(FOLD_FLOW_DIR)/footprint.tcl
+# window inputs in the southern 40 um of the west edge, facing the channel
+export FP_WEST_PINS = win_valid win_chirp win_walk win_data cfg_fold
+export FP_WEST_SPAN = 40
+# outputs in the southern 35 um of the east edge, clear of the spectrum macros
+export FP_EAST_PINS = out_score_valid out_score out_spec_valid out_spec
+export FP_EAST_SPAN = 35
+# clock, reset and scan in the middle of the south edge, towards the strip
+export FP_SOUTH_PINS = scan_in rst_n clk scan_en scan_out
+# the spectrum buffer in the north-east corner, the FFT delay lines at the
+# middle of the north edge
+export MACRO_PLACEMENT_TCL = $(FOLD_FLOW_DIR)/macros.tcl
+export FP_MACROS_EAST = fakeregfile_128x64
+export FP_MACROS_NORTH = fakeregfile_64x64 fakeregfile_32x46
+# rows stop 2.16 um short of a macro's sides (room for the M4 pin escapes)
+# and 1.08 um short of its ends
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+# rails, M5 and M6 straps, and M7 straps as the supply pins that the top meets
+export PDN_TCL = $(FOLD_FLOW_DIR)/pdn.tcl
+# signals on M2 to M6; M7 holds the supply pins
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# scan
+# the project's swap and stitch procedures, shared with the top
+export SCAN_SCRIPT = $(FOLD_ROOT_DIR)/scripts/scan_stitch.tcl
+# eight chains, on scan_in[7:0] and scan_out[7:0]
+export SCAN_CHAINS = 8
+export SCAN_ENABLE = scan_en
+# no synchroniser in this block, so every flop with a scan twin is swapped
+export SCAN_EXCLUDE =
+
+# placement
+# timing-driven, since the slow corner decides the clock
+export GPL_TIMING_DRIVEN = 1
+# routability-driven, to spread cells where M2 and M3 fill up
+export GPL_ROUTABILITY_DRIVEN = 1
+# the platform's density, above the 52% that cells take outside the macros
+export PLACE_DENSITY = 0.60
+# chains are stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(FOLD_FLOW_DIR)/post_global_place.tcl
