@@ -15,12 +15,44 @@ DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: all ci
 all: ci
-ci: ci-flow
+ci: ci-function ci-flow ci-early
 
-# model tables and test cases
-.PHONY: model
-model:
-	$(PYTHON) model/gen_tables.py && $(PYTHON) model/gen_cases.py
+# model tables and test cases, regenerated only by hand: the cases are
+# committed, and the expected words assume MODEL_TAPS
+MODEL_TAPS ?= 2
+.PHONY: model model-check
+model: model-check
+	$(PYTHON) model/gen_tables.py
+	$(PYTHON) model/gen_cases.py --taps $(MODEL_TAPS)
+	du -sb tests/cases | awk '{ print "tests/cases", $$1, "bytes"; if ($$1 > 25000000) exit 1 }'
+
+# every injected fault must make the model's checks fail
+model-check:
+	for taps in 2 3 4; do $(PYTHON) model/test_model.py --taps $$taps || exit 1; done
+	for fault in rotation alternation exponent twiddle; do \
+	  if $(PYTHON) model/test_model.py --break $$fault > /dev/null; then \
+	    echo "model checks pass with fault $$fault"; exit 1; \
+	  fi; \
+	done
+
+# sign-off's function checks at both levels: design file, bench and mutants
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
+.PHONY: ci-function
+ci-function: model-check
+	signoff run signoff/oronsay_vu.toml --only lock,design,bench,mutants -j $(NUM_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_oronsay_vu
+	signoff run signoff/vu_fold.toml --only lock,design,bench,mutants -j $(NUM_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_vu_fold
+
+# constraints and taps of each level before routing: vu_fold on its placed
+# database, the top on its synthesized netlist
+.PHONY: ci-early
+ci-early: ci-flow
+	signoff run signoff/vu_fold.toml --early $(FOLD_DIR)/place/3_place.odb -j $(NUM_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_vu_fold_early
+	$(MAKE) --no-print-directory oronsay_vu-synth
+	signoff run signoff/oronsay_vu.toml --early $(BUILD_DIR)/oronsay_vu/results/asap7/oronsay_vu/base/1_2_yosys.v \
+	  -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci_oronsay_vu_early
 
 # vu_fold
 

@@ -66,8 +66,7 @@
   "flow": {
     "config": "flow/oronsay_vu/config.mk",
     "sdc": [
-      "constraints/oronsay_vu_func.sdc",
-      "constraints/oronsay_vu_shift.sdc"
+      "constraints/oronsay_vu_func.sdc"
     ]
   },
   "goal": {

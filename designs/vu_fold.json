@@ -68,8 +68,7 @@
   "flow": {
     "config": "flow/vu_fold/config.mk",
     "sdc": [
-      "constraints/vu_fold_func.sdc",
-      "constraints/vu_fold_shift.sdc"
+      "constraints/vu_fold_func.sdc"
     ]
   },
   "goal": {

@@ -515,6 +515,164 @@ accepted since the core reset, modulo 128. The expected words assume the
      - 2,032
      - beams of 8, 1,000 and 1,024 bins, light content
 
+Partition timing
+----------------
+
+``vu_fold`` registers every input at its pins (E3) and drives every output
+from a register, so each boundary path holds one register at each end and a
+wire between them. The budgets split the 833.3 ps period between the top and
+the partition. They count from the mean clock arrival at the registers
+(``at_mean_arrival clk`` in the SDC), with 25 ps of setup uncertainty taken
+from the inside share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Launched by
+     - Captured by
+     - ``-max``
+     - ``-min``
+   * - ``win_valid``, ``win_chirp``, ``win_walk``, ``win_data``,
+       ``cfg_fold``
+     - top, E2 distribution register at the channel mouth
+     - partition, E3 port register
+     - 333.3 ps (40 %)
+     - 0
+   * - ``rst_n``
+     - top, last stage of the reset pipeline
+     - partition, reset register
+     - 333.3 ps
+     - 0
+   * - ``scan_en``, ``scan_in``
+     - top, scan port or chain segment
+     - partition, scan flops and clock gates
+     - 333.3 ps (func), 4000 ps (shift)
+     - 0
+   * - ``out_score_valid``, ``out_score``, ``out_spec_valid``,
+       ``out_spec``
+     - partition, output register
+     - top, output capture register
+     - 333.3 ps (40 %)
+     - 0
+   * - ``scan_out``
+     - partition, chain end
+     - top, next chain segment or scan port
+     - 333.3 ps (func), 4000 ps (shift)
+     - 0
+
+Partition inputs
+~~~~~~~~~~~~~~~~
+
+The outside share of an input holds the late clock offset of E2 (20 ps at
+SS), its clock-to-output delay (64 ps for the LVT scan flop into 2 fF at SS,
+as placed in the partition) and the wire from the channel mouth to the pin
+with at most one repeater (about 50 ps). That is about 135 ps against the
+333.3 ps given, which leaves the top about 200 ps for its routing. The inside share,
+833.3 - 333.3 - 25 = 475 ps, covers the input buffer, the wire to E3 and its
+setup time (about 100 ps).
+
+``-min`` is 0. It takes no credit for the E2 offset, for its clock-to-output
+delay or for the wire, so the top only has to launch no earlier than the mean
+clock arrival, and the partition repairs hold against a zero outside delay.
+
+``cfg_fold`` is tied per instance at the top and never changes, but it is
+constrained like the window inputs rather than excused. The port register
+makes the constraint cost nothing, and no exception is needed.
+
+Partition outputs
+~~~~~~~~~~~~~~~~~
+
+The outside share of an output holds the wire to the top's capture register,
+its setup time and the early offset of its clock. The inside share, 475 ps,
+covers the output register's clock-to-output delay and the output buffer
+(about 100 ps). ``-min`` is 0: the top's capture register holds with no clock
+offset.
+
+Port environment
+~~~~~~~~~~~~~~~~
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees
+10 fF, as the top's locked port limits say. A distribution register with a
+repeater on the channel wire drives at least as strongly as a BUFx4, and
+10 fF stands for about 50 um of wire into the top's capture register. The
+partition is therefore characterised in the same environment that the top is
+held to.
+
+Scan enable in the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow times the functional mode with ``scan_en`` free, so that shift
+paths are timed at 833.3 ps and get their hold repair. Sign-off's ``func``
+mode holds ``scan_en`` at 0 by case analysis (the SDC does this only when
+``SIGNOFF_MODE`` is set), and its ``shift`` mode holds it at 1 at 10 ns.
+
+Size
+----
+
+Cell counts are taken from the synthesized netlist of each level, with
+TAPS = 2, the lower end of its range. The partition's complex multipliers
+and resampler are built from registered 8 x 8 partial products, which makes
+the partition about twice the planned 30,000 cells, so TAPS stays at 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells at synthesis
+   * - resampler (2 taps, with the phase rotation)
+     - 16,646
+   * - FFT (butterflies, delay lines, two complex multipliers, W_8)
+     - 35,600
+   * - scorer
+     - 7,692
+   * - spectrum buffer control and partition ports
+     - about 1,000
+   * - ``vu_fold``
+     - 61,068 (5,687 flip-flops, 4 macros)
+   * - ``oronsay_vu`` without partitions
+     - 10,445 (2,840 flip-flops, 8 macros)
+
+Floorplan
+---------
+
+The partition's core is sized from its synthesized area (cells, their scan
+flops, an estimate of the taps, and the macros) at 54 % utilisation and an
+aspect of 1.3, taller than wide, on the 0.432 um site and 2.16 um row grid:
+114.05 x 149.04 um in a 118.37 x 153.36 um die. The two spectrum macros are
+stacked flush against the north part of the east edge and the two FFT
+delay-line macros stand against the middle of the north edge, all with
+their pin edges facing the logic. The window inputs occupy the southern
+40 um of the west edge, the outputs the southern 35 um of the east edge,
+and clock, reset and scan the middle of the south edge. Signals route on M2
+to M6. The supply grid has M1 and M2 rails, M5 and M6 straps, and M7 straps
+that are the partition's supply pins.
+
+The top holds the four partitions in one row along its north edge, R0,
+u_fold0 to u_fold3 from west to east, with channels and side margins of
+11.664 um that carry wires only. Its width is 5 x 11.664 + 4 x 118.368 =
+531.8 um. The strip below the partitions is as tall as the 1.6 : 1 outline
+requires (335.9 um in all), and the top's logic sits in a band 64 um high
+directly under the partitions, because about 670 window and output wires
+cross the busiest vertical cut of the band. The rows below the band are
+left out. The eight cube banks stand at the band's centre in back-to-back
+pairs with 19.44 um of logic between pairs. Each partition's distribution
+register sits in a fence at its channel mouth, the selector at the east
+end and the input skid buffer at the west ports. Signals route up to M7,
+and M8 and M9 carry the supply.
+
+Power
+-----
+
+The static drop is shared out as 1.0 % of the supply inside a partition and
+2.0 % at the top. The top's bump map follows from the drop of a recorded top
+(1.3 % at 1.6 W/mm2 with bumps 50 um apart on each rail), scaled with the
+current density and the square of the pitch: at 5 W/mm2 a pitch of at most
+35.1 um, and over the banks at 8 W/mm2 at most 27.7 um. The bumps of each
+rail lie on a 34.56 um lattice, and on a 25.92 um lattice over the banks,
+the two rails half a pitch apart. The integration notes give the bump map
+as a requirement on the SoC.
+
 Configuration ring
 ------------------
 

@@ -66,9 +66,14 @@ foreach row [$block getRows] {
 }
 
 # The logic works in a band of TOP_STRIP_UM under the partitions. Where the
-# 1.6 : 1 outline makes the strip taller, the rows below the band stay empty
-# rather than stretch the window buses.
+# 1.6 : 1 outline makes the strip taller, the rows below the band are removed
+# too, so that the placer does not stretch the window buses over them.
 set band_bottom [expr {max($core_y0, $strip_top - $::env(TOP_STRIP_UM))}]
+foreach row [$block getRows] {
+  if {[um [[$row getBBox] yMin]] < $band_bottom - 1e-3} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # cube banks: four back-to-back pairs at the band's centre, pins facing out
 set banks [instances_of fakeregfile_128x64]

@@ -1,0 +1,66 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Timing is
+at SS (0.63 V, 100 C) with 5 % OCV on cells and nets, 25 ps of setup
+uncertainty and ideal clocks, with placement parasitics. Hold is reported
+before any repair. Overflow is that of a trial global route after
+placement. Area is the cells' area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``vu_fold-r1``
+     - RTL before ``90a0a96``, uncommitted
+     - global placement
+     - -99.0
+     - -16,224
+     - not read
+     - not run
+     - not run
+     - 9,939 (with macros)
+   * - ``vu_fold-r2``
+     - ``30d683b``
+     - global placement
+     - -60.7
+     - -4,254
+     - -3.0
+     - not run
+     - not run
+     - not read
+   * - ``vu_fold-r3``
+     - ``c84ab36``
+     - global placement
+     - -22.9
+     - -369
+     - -5.1
+     - 0
+     - not run
+     - 8,071
+   * - ``oronsay_vu-r1``
+     - ``30d683b``, ``vu_fold-r2`` views
+     - global placement
+     - -44.8
+     - -83.0
+     - +22.7
+     - not run
+     - not run
+     - 1,781
+   * - ``oronsay_vu-r2``
+     - ``c84ab36`` and the 1.6 : 1 outline
+     - global placement, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
