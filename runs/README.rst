@@ -55,12 +55,21 @@ placement. Area is the cells' area without macros.
      - not run
      - not run
      - 1,781
+   * - ``oronsay_vu-r2a``
+     - ``c84ab36``, rows in the whole strip
+     - global placement, stopped (no convergence)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
    * - ``oronsay_vu-r2``
-     - ``c84ab36`` and the 1.6 : 1 outline
-     - global placement, stopped
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - ``2c76cf4``, ``vu_fold-r3`` views
+     - global placement
+     - -12.3
+     - -57.7
+     - +31.8
+     - not run
+     - not run
+     - 10,452 cells at synthesis

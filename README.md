@@ -31,14 +31,15 @@ clock and drop targets below are still unmeasured. What is open is listed in
 | Last window read to first east word | 200 cycles | 179 cycles (worst of 12 runs) | bench, RTL, `0f7f131` |
 | Bank read to resampler input register | 4 cycles, equal in all partitions | 4 cycles by design (E0 to E4) | netlist probe not run yet |
 | Partition setup WNS at SS after placement | within 5 % of 833.3 ps | -22.9 ps (TNS -369 ps) | `vu_fold-r3`, `c84ab36` |
-| Top setup WNS at SS after placement | within 5 % of 833.3 ps | see `runs/README.rst` | `oronsay_vu-r2` |
+| Top setup WNS at SS after placement | within 5 % of 833.3 ps | -12.3 ps (TNS -58 ps) | `oronsay_vu-r2`, `2c76cf4` |
 | Clock skew, all core-clock sinks | 100 ps | not measured (no clock tree) | |
 | Insertion delay | 600 ps | not measured | |
 | Partition clock-port latency | stated, met within 20 ps | not stated yet | |
 | Hold buffers | 8 % of cell area (partition), 10 % (top) | not measured | |
 | SLVT share of cells | 28 % | 21.8 % (partition, placed) | `vu_fold-r3` |
-| Static IR drop | 3 % a rail (1.0 % partition, 2.0 % top) | top estimate 1.56 % VDD, 1.29 % VSS before placement | `oronsay_vu-r1`, estimate |
+| Static IR drop | 3 % a rail (1.0 % partition, 2.0 % top) | top only, 1.47 % VDD, 1.81 % VSS (estimate, placed top, planned power) | `oronsay_vu-r2` |
 | Partition size | about 30,000 cells | 61,068 cells at synthesis, TAPS = 2 | `vu_fold-r3` |
+| Top outline | about 1.6 : 1 | 531.8 x 335.9 um (1.58 : 1) | `oronsay_vu-r2` |
 
 The partition is about twice the planned size at the smallest resampler
 (two taps). The split 8 x 8 partial products of the FFT's complex
