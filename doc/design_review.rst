@@ -81,21 +81,24 @@ First review
      - serious
      - No product wider than 8 x 8 completes in one cycle, complex
        multipliers take four stages.
-     - Placed timing of ``vu_fold`` at SS with OCV (see the run table).
+     - Run ``vu_fold-r3``: -22.9 ps at SS after placement with scan flops,
+       clock gates, 5 % OCV and 25 ps uncertainty, 21.8 % SLVT.
    * - DR-9
      - The top's share of the IR-drop limit failed at the planned power
        density with bumps 50 um apart.
      - serious
      - Bump map derived from a drop estimate, about 35 um apart on each
        rail and 27 um over the banks, given to sign-off as power sources.
-     - Sign-off ``ir`` at both levels and the combined-drop script. Not run
-       yet (needs the routed levels).
+     - Drop estimate of the placed top, 1.47 % on VDD and 1.81 % on VSS
+       (``oronsay_vu-r2``). Sign-off ``ir`` at both levels and the
+       combined-drop script not run yet (need the routed levels).
    * - DR-10
      - Output pins in the southern 40 um of the partition's east edge ran
        under the spectrum macros' halo.
      - minor
      - Outputs in the southern 35 um.
-     - The floorplan check in CI (pin sides and keep-outs).
+     - The floorplan check in CI (pin sides and keep-outs), passing on
+       ``vu_fold-r3``.
    * - DR-11
      - The spectrum readout delay was bounded at 17 cycles, while the
        real bound is 23.
@@ -153,3 +156,49 @@ Second review
        those edges.
      - Gate-level simulation from random start states (sign-off
        ``gatesim``) and the four-state reset simulation. Not run yet.
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - The partition came out at 118.4 x 153.4 um instead of 82 x 107 um,
+       so a strip sized by its routing gave a 2.38 : 1 outline, and a strip
+       stretched to 1.6 : 1 with rows everywhere did not place.
+     - serious
+     - The strip grows to the 1.6 : 1 outline, and the top's logic is kept
+       in a 64 um band under the partitions, the rows below it removed.
+     - Runs ``oronsay_vu-r1``, ``oronsay_vu-r2a`` and ``oronsay_vu-r2``.
+   * - DR-17
+     - With only the first stage of the reset synchroniser clearing
+       without a clock, a ring update in the first ``ring_clk`` cycle of a
+       ring reset was still applied.
+     - serious
+     - Both stages clear without a clock. They stay off the scan chains,
+       and ``scan_mode`` bypasses them.
+     - Bench run ``test=resets`` and the bypass run ``test=fullscale
+       +bypass``.
+   * - DR-18
+     - One port enable, formed in the reset controller, reached both
+       ``west_ready`` and ``east_valid`` across the strip and missed their
+       budgets by up to 44.8 ps.
+     - serious
+     - A register beside each port copies the enable, so the ports close at
+       the first edge after ``rst_n`` falls.
+     - Runs ``oronsay_vu-r1`` and ``oronsay_vu-r2``, bench run
+       ``test=resets``.
+   * - DR-19
+     - At two taps the partition has about 61,000 cells, twice the planned
+       30,000, because every product is built from registered 8 x 8 parts.
+     - minor
+     - No change to the function. TAPS stays at 2 and the specification's
+       size table gives the figures.
+     - Run ``vu_fold-r3``.
