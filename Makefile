@@ -106,7 +106,7 @@ vu_fold-floorplan-run:
 vu_fold-place: vu_fold-floorplan
 	$(STAGE) vu_fold-place $(FOLD_DIR)/place/stamp \
 	  --input $(FOLD_DIR)/floorplan/2_floorplan.odb $(FOLD_DIR)/floorplan/2_floorplan.sdc \
-	    flow/vu_fold/post_global_place.tcl scripts/scan_stitch.tcl \
+	    flow/vu_fold/post_global_place.tcl scripts/scan_stitch.tcl flow/common/connect_supplies.tcl \
 	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),scan,placement" \
 	  --key "$(DONT_USE_LAYOUT)" "$(NUM_CORES)" \
 	  --output $(FOLD_DIR)/place/3_place.odb \
@@ -120,6 +120,8 @@ vu_fold-place-run:
 	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-place
 	cp $(FOLD_RESULTS)/3_place.odb $(FOLD_RESULTS)/3_place.sdc $(FOLD_REPORTS)/scan_chains.rpt \
 	  $(FOLD_DIR)/place/
+	CONNECT_DB=$(FOLD_DIR)/place/3_place.odb openroad -no_init -exit flow/common/connect_supplies.tcl \
+	  > $(FOLD_DIR)/place/connect_supplies.log 2>&1
 
 # timing, utilization, cells, scan and congestion after placement, and a picture
 vu_fold-report:

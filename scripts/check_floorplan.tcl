@@ -435,4 +435,23 @@ if {[llength $lengths]} {
   verdict [expr {$spread <= 1}] "chain lengths within one flop ($lengths)"
 }
 
+# supplies: each net in one piece, and every supply pin on a net
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    verdict 0 "supply net $net_name present"
+    continue
+  }
+  verdict [expr {[check_power_grid -net $net_name] == 1}] "supply net $net_name in one piece"
+}
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {[llength $floating] == 0}] "[llength $floating] supply pins without a net [lrange $floating 0 2]"
+
 finish
