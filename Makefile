@@ -35,6 +35,14 @@ model-check:
 	  fi; \
 	done
 
+# the whole sign-off of both levels on what the flows have built. Clock
+# trees, routing and GDS are not part of the flows yet, so the layout,
+# timing and deck checks fail on missing files until they are.
+.PHONY: signoff
+signoff: vu_fold-place oronsay_vu
+	signoff run signoff/vu_fold.toml -j $(NUM_CORES)
+	signoff run signoff/oronsay_vu.toml -j $(NUM_CORES)
+
 # sign-off's function checks at both levels: design file, bench and mutants
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 .PHONY: ci-function
