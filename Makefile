@@ -52,14 +52,15 @@ ci-function: model-check
 	signoff run signoff/vu_fold.toml --only lock,design,bench,mutants -j $(NUM_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_vu_fold
 
-# constraints and taps of each level before routing: vu_fold on its placed
-# database, the top on its synthesized netlist
+# constraints and taps of each level before routing, on each level's placed
+# database. The top is placed too, because its scan exceptions match paths
+# only once the chains are stitched.
 .PHONY: ci-early
 ci-early: ci-flow
 	signoff run signoff/vu_fold.toml --early $(FOLD_DIR)/place/3_place.odb -j $(NUM_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_vu_fold_early
-	$(MAKE) --no-print-directory oronsay_vu-synth
-	signoff run signoff/oronsay_vu.toml --early $(BUILD_DIR)/oronsay_vu/results/asap7/oronsay_vu/base/1_2_yosys.v \
+	$(MAKE) --no-print-directory oronsay_vu-place
+	signoff run signoff/oronsay_vu.toml --early $(BUILD_DIR)/oronsay_vu/results/asap7/oronsay_vu/base/3_3_place_gp.odb \
 	  -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci_oronsay_vu_early
 
 # vu_fold
