@@ -47,9 +47,9 @@ signoff: vu_fold-place oronsay_vu
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 .PHONY: ci-function
 ci-function: model-check
-	signoff run signoff/oronsay_vu.toml --only lock,design,bench,mutants -j $(NUM_CORES) \
+	signoff run signoff/oronsay_vu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_oronsay_vu
-	signoff run signoff/vu_fold.toml --only lock,design,bench,mutants -j $(NUM_CORES) \
+	signoff run signoff/vu_fold.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_vu_fold
 
 # constraints and taps of each level before routing, on each level's placed

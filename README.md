@@ -58,7 +58,7 @@ in SIGNOFF PASS at every level counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's checks, `signoff --only lock,design,bench,mutants` at both levels, `vu_fold` and then the top through global placement with the floorplan and scan check, and `signoff --early` on both placed levels |
+| `make ci` | the test command: the model's checks, `signoff --only lock,design,bench,coverage,mutants` at both levels, `vu_fold` and then the top through global placement with the floorplan and scan check, and `signoff --early` on both placed levels |
 | `make model` | regenerates the resampler and twiddle tables and the test vectors (committed) |
 | `make vu_fold-place` | `vu_fold` from RTL through global placement, with its report and picture |
 | `make oronsay_vu` | the top's partition views, synthesis, floorplan, placement, timing and drop estimate |
