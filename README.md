@@ -27,6 +27,7 @@ clock and drop targets below are still unmeasured. What is open is listed in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
+| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `function-r1` |
 | Throughput | 128 cycles a bin | 128 cycles a bin | bench `test=workload`, RTL, `0f7f131` |
 | Last window read to first east word | 200 cycles | 179 cycles (worst of 12 runs) | bench, RTL, `0f7f131` |
 | Bank read to resampler input register | 4 cycles, equal in all partitions | 4 cycles by design (E0 to E4) | netlist probe not run yet |
