@@ -12,7 +12,7 @@ CFAR detector, one range bin every 128 cycles of the 1.2 GHz core clock.
 The design is SystemVerilog, implemented on ASAP7 with ORFS synthesis and
 the project's own Tcl stages.
 
-![vu_fold after global placement](runs/images/vu_fold_place_r1.png)
+![vu_fold after global placement](runs/images/vu_fold_place_r3.png)
 
 `vu_fold` after global placement (run `vu_fold-r3`): resampler (green),
 FFT (yellow) with its delay-line macros on the north edge, scorer (cyan)
@@ -22,8 +22,9 @@ and the spectrum buffer's two macros on the east edge (magenta).
 
 The design is **not signed off**. Both levels are synthesized at full size
 and placed. Clock trees, routing and GDS have not been built yet, so the
-clock and drop targets below are still unmeasured. What is open is listed in
-`signoff/pending` for the sign-off command and in the run records.
+clock and drop targets below are still unmeasured. No full sign-off run
+has been made, so `signoff/pending` holds no rows yet. What is open is
+listed below and in the run records under `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -46,6 +47,22 @@ The partition is about twice the planned size at the smallest resampler
 (two taps). The split 8 x 8 partial products of the FFT's complex
 multipliers (about 10,000 cells each) and of the resampler (16,600 cells)
 account for most of it. The specification's size table records the figure.
+
+Open items:
+
+- clock trees, routing, GDS, the partition's views and the full sign-off
+  of both levels, with flat timing, skew, insertion, clock-port latency,
+  hold buffers and combined drop
+- a scan shift simulation through every chain, a four-state simulation
+  after reset and a netlist probe of the window latency
+- the remaining worst paths: the fan-out of the second FFT multiplier's
+  twiddle register (-22.9 ps) and the skid buffer's round trip to the cube
+  writer (-12.3 ps)
+- the top's global placement stopped at an overflow of 0.118 against 0.1
+- mutant survivors in the scorer, which need a case with near-equal scores
+  of two folds (`runs/function-r1.rst`)
+- the top flow redoes its stages on file dates, the partition flow on
+  content
 
 ## Tools
 
