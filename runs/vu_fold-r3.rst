@@ -47,5 +47,12 @@ The largest units at synthesis: resampler 16,646 cells, FFT multipliers
 11,093 and 10,372, W8 multiplier 3,376, scorer 7,692. TAPS stays at 2, the
 lower end of its range, because even two taps give twice the planned size.
 
+.. image:: images/vu_fold_place_r3.png
+
+After this run the floorplan check gained its supply items and failed on
+this database: 5,362 supply pins of buffers added by the placement's
+repair had no net. The place stage now applies the global connection rules
+again before it saves the database.
+
 Not run: clock tree, hold repair, routing. The scan chains were stitched but
 no shift simulation was run.
