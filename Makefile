@@ -153,6 +153,59 @@ vu_fold-report-run:
 	  openroad -no_init -gui flow/common/image.tcl > $(FOLD_DIR)/place/image.log 2>&1
 	test -s $(FOLD_DIR)/place/place.png
 
+# clock tree, routing and the final database, at both corners
+FOLD_CORNERS := CORNERS='slow fast'
+
+.PHONY: vu_fold-cts vu_fold-cts-run vu_fold-route vu_fold-route-run vu_fold-final vu_fold-final-run
+vu_fold-cts: vu_fold-place
+	$(STAGE) vu_fold-cts $(FOLD_DIR)/cts/stamp \
+	  --input $(FOLD_DIR)/place/3_place.odb $(FOLD_DIR)/place/3_place.sdc \
+	    flow/common/pre_cts.tcl flow/common/post_cts.tcl constraints/vu_fold_func.sdc \
+	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),clock tree" \
+	  --key "$(DONT_USE_LAYOUT)" "$(NUM_CORES)" "$(FOLD_CORNERS)" \
+	  --output $(FOLD_DIR)/cts/4_cts.odb $(FOLD_DIR)/cts/4_cts.sdc \
+	  -- $(MAKE) --no-print-directory vu_fold-cts-run
+
+vu_fold-cts-run:
+	mkdir -p $(FOLD_RESULTS) $(FOLD_DIR)/cts
+	cp $(FOLD_DIR)/place/3_place.odb $(FOLD_DIR)/place/3_place.sdc $(FOLD_RESULTS)/
+	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' $(FOLD_CORNERS) do-cts
+	cp $(FOLD_RESULTS)/4_cts.odb $(FOLD_RESULTS)/4_cts.sdc $(FOLD_DIR)/cts/
+	cp $(FOLD_WORK)/logs/asap7/vu_fold/base/4_1_cts.log $(FOLD_DIR)/cts/
+
+vu_fold-route: vu_fold-cts
+	$(STAGE) vu_fold-route $(FOLD_DIR)/route/stamp \
+	  --input $(FOLD_DIR)/cts/4_cts.odb $(FOLD_DIR)/cts/4_cts.sdc \
+	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),clock tree" \
+	  --key "$(DONT_USE_LAYOUT)" "$(NUM_CORES)" "$(FOLD_CORNERS)" \
+	  --output $(FOLD_DIR)/route/5_route.odb $(FOLD_DIR)/route/5_route.sdc \
+	  -- $(MAKE) --no-print-directory vu_fold-route-run
+
+vu_fold-route-run:
+	mkdir -p $(FOLD_RESULTS) $(FOLD_DIR)/route
+	cp $(FOLD_DIR)/cts/4_cts.odb $(FOLD_DIR)/cts/4_cts.sdc $(FOLD_RESULTS)/
+	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' $(FOLD_CORNERS) do-route
+	cp $(FOLD_RESULTS)/5_route.odb $(FOLD_RESULTS)/5_route.sdc $(FOLD_DIR)/route/
+	cp $(FOLD_WORK)/logs/asap7/vu_fold/base/5_*.log $(FOLD_DIR)/route/
+
+vu_fold-final: vu_fold-route
+	$(STAGE) vu_fold-final $(FOLD_DIR)/final/stamp \
+	  --input $(FOLD_DIR)/route/5_route.odb $(FOLD_DIR)/route/5_route.sdc \
+	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),clock tree" \
+	  --key "$(DONT_USE_LAYOUT)" "$(NUM_CORES)" "$(FOLD_CORNERS)" \
+	  --output $(FOLD_DIR)/final/6_final.odb $(FOLD_DIR)/final/6_final.gds $(FOLD_DIR)/final/6_final.v \
+	    $(FOLD_DIR)/final/6_final.sdc \
+	  -- $(MAKE) --no-print-directory vu_fold-final-run
+
+vu_fold-final-run:
+	mkdir -p $(FOLD_RESULTS) $(FOLD_DIR)/final
+	cp $(FOLD_DIR)/route/5_route.odb $(FOLD_DIR)/route/5_route.sdc $(FOLD_RESULTS)/
+	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' $(FOLD_CORNERS) do-finish
+	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' $(FOLD_CORNERS) gds
+	cp $(FOLD_RESULTS)/6_final.odb $(FOLD_RESULTS)/6_final.gds $(FOLD_RESULTS)/6_final.v \
+	  $(FOLD_RESULTS)/6_final.sdc $(FOLD_DIR)/final/
+	cp $(FOLD_RESULTS)/6_final.spef $(FOLD_DIR)/final/ || true
+
 # floorplan and scan targets held against the placed database
 vu_fold-check:
 	CHECK_DB=$(FOLD_DIR)/place/3_place.odb CHECK_CONFIG=$(FOLD_CONFIG) \

@@ -99,3 +99,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 # chains are stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(FOLD_FLOW_DIR)/post_global_place.tcl
+
+# clock tree
+# Both corners from the tree on: the slow one for setup, the fast one for
+# hold. make passes CORNERS for these stages only, so that synthesis and
+# placement stay on the slow corner alone.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# clock wires at M5's resistance; register files' clock pins off the macro
+# tree and onto the register tree's nearest leaf
+export PRE_CTS_TCL = $(FOLD_ROOT_DIR)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(FOLD_ROOT_DIR)/flow/common/post_cts.tcl
+# the tree step's own repair is skipped: post_cts.tcl repairs after the SDC
+# has been read again with the tree counted as built
+export SKIP_CTS_REPAIR_TIMING = 1
+export VU_SDC_FILE = $(FOLD_ROOT_DIR)/constraints/vu_fold_func.sdc
+# LVT clock buffers
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# hold margin for the 4 to 6 ps that flat timing reads worse than the block
+# alone (ps, the library's unit)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+
