@@ -561,6 +561,38 @@ from the inside share.
      - 333.3 ps (func), 4000 ps (shift)
      - 0
 
+Clock-port latency
+~~~~~~~~~~~~~~~~~~
+
+The top builds its tree to the partitions' clock pins and counts on the
+latency below, from the ``clk`` pin to the mean clock arrival at the
+partition's registers and register-file clock pins. It is taken with an
+ideal edge at the pin, because the top drives the pin from a clock buffer
+and not from the port's ``BUFx4``. The routed partition must come within
+20 ps of it at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Stated latency
+     - Spread of the registers
+   * - SS
+     - 275 ps
+     - 263 to 305 ps
+   * - TT
+     - 205 ps
+     - 194 to 231 ps
+   * - FF
+     - 164 ps
+     - 154 to 189 ps
+
+The figures are those of the partition's clock tree with placement
+parasitics and clock wires at M5's resistance. The tree has nine levels
+from the pin, the clock gate among them, so 200 ps is met at TT but not at
+SS. The register files' clock pins lie within the registers' spread
+(288 to 307 ps at SS), since each has a clock buffer of its own.
+
 Partition inputs
 ~~~~~~~~~~~~~~~~
 
