@@ -39,7 +39,7 @@ model-check:
 # trees, routing and GDS are not part of the flows yet, so the layout,
 # timing and deck checks fail on missing files until they are.
 .PHONY: signoff
-signoff: vu_fold-place oronsay_vu
+signoff: vu_fold-final oronsay_vu
 	signoff run signoff/vu_fold.toml -j $(NUM_CORES)
 	signoff run signoff/oronsay_vu.toml -j $(NUM_CORES)
 
@@ -59,7 +59,7 @@ ci-function: model-check
 ci-early: ci-flow
 	signoff run signoff/vu_fold.toml --early $(FOLD_DIR)/place/3_place.odb -j $(NUM_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_vu_fold_early
-	$(MAKE) --no-print-directory oronsay_vu-place
+	$(MAKE) --no-print-directory oronsay_vu-global-place TOP_FOLD_STAGE=place
 	signoff run signoff/oronsay_vu.toml --early $(BUILD_DIR)/oronsay_vu/results/asap7/oronsay_vu/base/3_3_place_gp.odb \
 	  -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci_oronsay_vu_early
 
@@ -197,14 +197,16 @@ vu_fold-final: vu_fold-route
 	    $(FOLD_DIR)/final/6_final.sdc \
 	  -- $(MAKE) --no-print-directory vu_fold-final-run
 
+# do-gds, not gds: the gds target's file rules would run every stage again
+# on the copied databases' dates
 vu_fold-final-run:
 	mkdir -p $(FOLD_RESULTS) $(FOLD_DIR)/final
 	cp $(FOLD_DIR)/route/5_route.odb $(FOLD_DIR)/route/5_route.sdc $(FOLD_RESULTS)/
 	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' $(FOLD_CORNERS) do-finish
-	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' $(FOLD_CORNERS) gds
+	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' $(FOLD_CORNERS) do-gds
 	cp $(FOLD_RESULTS)/6_final.odb $(FOLD_RESULTS)/6_final.gds $(FOLD_RESULTS)/6_final.v \
 	  $(FOLD_RESULTS)/6_final.sdc $(FOLD_DIR)/final/
-	cp $(FOLD_RESULTS)/6_final.spef $(FOLD_DIR)/final/ || true
+	cp $(FOLD_RESULTS)/6_final.spef $(FOLD_DIR)/final/
 
 # floorplan and scan targets held against the placed database
 vu_fold-check:

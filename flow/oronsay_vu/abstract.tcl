@@ -22,8 +22,12 @@ foreach line [split $constraints "\n"] {
 close $stripped
 read_sdc $env(ABSTRACT_DIR)/vu_fold_$env(ABSTRACT_CORNER).sdc
 
-source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$env(ABSTRACT_SPEF) ne ""} {
+  read_spef $env(ABSTRACT_SPEF)
+} else {
+  source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 if {$env(ABSTRACT_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }

@@ -9,17 +9,22 @@ export DESIGN_NICKNAME = oronsay_vu
 export VERILOG_FILES = $(TOP_VERILOG_FILES)
 export SDC_FILE = $(ROOT_DIR)/constraints/oronsay_vu_func.sdc
 
-# macros: the cube banks and the partition's abstract
+# macros
+# the cube banks and the partition's abstract
 BANK_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 VU_FOLD_VIEWS ?= $(ROOT_DIR)/build/oronsay_vu/abstract
 export VU_FOLD_LEF := $(VU_FOLD_VIEWS)/vu_fold.lef
 export ADDITIONAL_LEFS = $(BANK_LEF) $(VU_FOLD_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB) $(VU_FOLD_VIEWS)/vu_fold_slow.lib
-# neither the register files nor the partition's abstract have a layout here
-export GDS_ALLOW_EMPTY = fake.*|vu_fold
+# the routed partition's layout goes into the assembled GDS; the register
+# files have none in the kit
+VU_FOLD_GDS ?= $(ROOT_DIR)/build/vu_fold/final/6_final.gds
+export ADDITIONAL_GDS = $(VU_FOLD_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
-# every stage, as in the partition
+# every stage
+# as in the partition
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB) $(VU_FOLD_VIEWS)/vu_fold_slow.lib
@@ -27,7 +32,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB) $(VU_FOLD_VIEWS)/vu_fol
 export ASAP7_USE_VT = LVT RVT SLVT
 export OR_SEED = 7
 
-# synthesis, as in the partition
+# synthesis
+# as in the partition
 export SYNTH_HDL_FRONTEND = slang
 # every module kept, so that the distribution registers keep their names
 export SYNTH_HIERARCHICAL = 1
@@ -53,7 +59,8 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# scan: nine chains, synchronisers' first stages left out
+# scan
+# nine chains, synchronisers' first stages left out
 export SCAN_SCRIPT = $(ROOT_DIR)/scripts/scan_stitch.tcl
 export SCAN_ENABLE = scan_en
 export SCAN_EXCLUDE = *_sync/stage1*
@@ -63,3 +70,20 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY ?= 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+
+# clock tree
+# clock wires at M5's resistance; cube-bank clock pins on buffers of their
+# own from the register tree. The partitions' clock pins stay on the tree
+# and are balanced to their stated latency by balance.tcl, which also puts
+# the E2 offset on the distribution registers.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export VU_SDC_FILE = $(ROOT_DIR)/constraints/oronsay_vu_func.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The strip's ungated registers lie 530 um apart, and with the default
+# distances their leaves hung on long wires (148 ps of spread).
+export CTS_BUF_DISTANCE = 60
+export CTS_CLUSTER_DIAMETER = 30
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

@@ -69,10 +69,26 @@ foreach row [$block getRows] {
 # 1.6 : 1 outline makes the strip taller, the rows below the band are removed
 # too, so that the placer does not stretch the window buses over them.
 set band_bottom [expr {max($core_y0, $strip_top - $::env(TOP_STRIP_UM))}]
+set row_site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
   if {[um [[$row getBBox] yMin]] < $band_bottom - 1e-3} {
     odb::dbRow_destroy $row
   }
+}
+
+# The detailed placer's check_placement counts rows from the core's bottom
+# and crashes on a core whose rows start higher. The rows below the band
+# therefore stay as stubs of four sites at the west edge, across the first
+# VSS and VDD straps on M5, which their rails need (PDN-0179). A placement
+# blockage there would count into every fence (GPL-0301), so the placed
+# database is checked for logic cells in the stubs instead.
+set core [$block getCoreArea]
+set stub_x [expr {[$core xMin] + 6 * [$row_site getWidth]}]
+set stub 0
+for {set y [$core yMin]} {[um $y] < $band_bottom - 1e-3} {incr y [$row_site getHeight]} {
+  odb::dbRow_create $block ROW_STUB_$stub $row_site $stub_x $y \
+    [expr {$stub % 2 ? "MX" : "R0"}] HORIZONTAL 4 [$row_site getWidth]
+  incr stub
 }
 
 # cube banks: four back-to-back pairs at the band's centre, pins facing out

@@ -6,10 +6,27 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/oronsay_vu/base
 TOP_REPORTS := $(TOP_BUILD)/reports/asap7/oronsay_vu/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/oronsay_vu/base
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_CONFIG := flow/oronsay_vu/config.mk
+TOP_STAGE := $(PYTHON) $(TOP_ROOT)/flow/common/stage.py
 
-# the partition's newest database, and whether its clock tree is built
-TOP_FOLD_ODB ?= $(TOP_ROOT)/build/vu_fold/place/3_place.odb
-TOP_FOLD_PROPAGATED ?= 0
+# The partition's views come from its routed database and parasitics. CI,
+# which stops at placement, takes them from the placed partition instead
+# (TOP_FOLD_STAGE=place), and a trial of the top's clock tree
+# from the partition's (TOP_FOLD_STAGE=cts).
+TOP_FOLD_STAGE ?= final
+ifeq ($(TOP_FOLD_STAGE),place)
+TOP_FOLD_ODB := $(TOP_ROOT)/build/vu_fold/place/3_place.odb
+TOP_FOLD_SPEF :=
+TOP_FOLD_PROPAGATED := 0
+else ifeq ($(TOP_FOLD_STAGE),cts)
+TOP_FOLD_ODB := $(TOP_ROOT)/build/vu_fold/cts/4_cts.odb
+TOP_FOLD_SPEF :=
+TOP_FOLD_PROPAGATED := 1
+else
+TOP_FOLD_ODB := $(TOP_ROOT)/build/vu_fold/final/6_final.odb
+TOP_FOLD_SPEF := $(TOP_ROOT)/build/vu_fold/final/6_final.spef
+TOP_FOLD_PROPAGATED := 1
+endif
 TOP_FOLD_SDC = $(TOP_ROOT)/constraints/vu_fold_func.sdc
 
 # the kit's views in the partition's flavours
@@ -36,87 +53,170 @@ TOP_VERILOG_FILES = $(addprefix $(TOP_ROOT)/rtl/, \
 # DFFHQx4 has no scan twin; scan flops come from the scan swap.
 TOP_DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+TOP_CORES = $(or $(NUM_CORES),4)
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(or $(NUM_CORES),4) \
+  DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) \
   VU_FOLD_VIEWS=$(TOP_ABSTRACT) TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)"
+TOP_GROUPS = design,macros,every stage
 
 .PHONY: oronsay_vu oronsay_vu-abstract oronsay_vu-synth oronsay_vu-floorplan \
-  oronsay_vu-place oronsay_vu-timing oronsay_vu-picture oronsay_vu-bumps oronsay_vu-drop
+  oronsay_vu-place oronsay_vu-cts oronsay_vu-route oronsay_vu-final \
+  oronsay_vu-timing oronsay_vu-picture oronsay_vu-bumps oronsay_vu-drop
 
-oronsay_vu: oronsay_vu-timing oronsay_vu-picture oronsay_vu-drop
+oronsay_vu: oronsay_vu-final oronsay_vu-picture oronsay_vu-drop
 
 # partition views, one corner a session
 TOP_VIEWS = $(TOP_ABSTRACT)/vu_fold.lef $(TOP_ABSTRACT)/vu_fold_slow.lib \
   $(TOP_ABSTRACT)/vu_fold_fast.lib $(TOP_ABSTRACT)/vu_fold_typical.lib
 
-oronsay_vu-abstract: $(TOP_VIEWS)
+oronsay_vu-abstract:
+	$(TOP_STAGE) oronsay_vu-abstract $(TOP_ABSTRACT)/stamp \
+	  --input $(TOP_FOLD_ODB) $(TOP_FOLD_SPEF) $(TOP_FOLD_SDC) $(TOP_FLOW)/abstract.tcl \
+	  --key "$(TOP_FOLD_PROPAGATED)" \
+	  --output $(TOP_VIEWS) \
+	  -- $(MAKE) --no-print-directory oronsay_vu-abstract-run
 
-$(TOP_VIEWS) &: $(TOP_FOLD_ODB) $(TOP_FOLD_SDC) $(TOP_FLOW)/abstract.tcl
+.PHONY: oronsay_vu-abstract-run
+oronsay_vu-abstract-run:
 	mkdir -p $(TOP_ABSTRACT) $(TOP_LOGS)
 	for corner in slow:SS fast:FF typical:TT; do \
 	  ABSTRACT_CORNER=$${corner%%:*} ABSTRACT_ODB=$(TOP_FOLD_ODB) ABSTRACT_SDC=$(TOP_FOLD_SDC) \
+	  ABSTRACT_SPEF="$(TOP_FOLD_SPEF)" \
 	  ABSTRACT_DIR=$(TOP_ABSTRACT) ABSTRACT_PROPAGATED=$(TOP_FOLD_PROPAGATED) \
 	  ABSTRACT_LEFS="$(TOP_LEFS)" ABSTRACT_LIBS="$(call top_libs,$${corner##*:})" \
 	  openroad -no_init -threads 4 -exit $(TOP_FLOW)/abstract.tcl \
 	    > $(TOP_LOGS)/0_abstract_$${corner%%:*}.log 2>&1 || exit 1; \
 	done
 
-# stock stages up to global placement
-oronsay_vu-synth: $(TOP_RESULTS)/1_synth.odb
+# synthesis against the partition's slow view
+oronsay_vu-synth: oronsay_vu-abstract
+	$(TOP_STAGE) oronsay_vu-synth $(TOP_BUILD)/stamps/synth \
+	  --input $(TOP_ABSTRACT)/vu_fold.lef $(TOP_ABSTRACT)/vu_fold_slow.lib $(TOP_VERILOG_FILES) \
+	    $(TOP_ROOT)/constraints/oronsay_vu_func.sdc $(TOP_ROOT)/flow/common/synth_canonicalize.tcl \
+	    $(TOP_ROOT)/flow/common/vu_clock_gate.v \
+	  --config "$(TOP_CONFIG):$(TOP_GROUPS),synthesis" --key "$(TOP_DONT_USE_SYNTH)" \
+	  --output $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
+	  -- $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys do-1_synth
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_VIEWS) $(TOP_FLOW)/config.mk $(TOP_VERILOG_FILES) \
-  $(TOP_ROOT)/constraints/oronsay_vu_func.sdc $(TOP_ROOT)/flow/common/synth_canonicalize.tcl
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_SYNTH)' clean_synth
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_SYNTH)' synth
+oronsay_vu-floorplan: oronsay_vu-synth
+	$(TOP_STAGE) oronsay_vu-floorplan $(TOP_BUILD)/stamps/floorplan \
+	  --input $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOW)/floorplan.tcl \
+	    $(TOP_FLOW)/post_floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/outline.py \
+	    $(TOP_ROOT)/scripts/scan_stitch.tcl \
+	  --config "$(TOP_CONFIG):$(TOP_GROUPS),floorplan,scan" --key "$(TOP_DONT_USE_LAYOUT)" \
+	  --output $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+	  -- $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-floorplan
 
-oronsay_vu-floorplan: $(TOP_RESULTS)/1_synth.odb
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' floorplan
+# global placement alone is what CI judges early; the rest of placement
+# follows in oronsay_vu-place
+oronsay_vu-global-place: oronsay_vu-floorplan
+	$(TOP_STAGE) oronsay_vu-global-place $(TOP_BUILD)/stamps/global_place \
+	  --input $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+	    $(TOP_FLOW)/post_global_place.tcl $(TOP_ROOT)/scripts/scan_stitch.tcl \
+	  --config "$(TOP_CONFIG):$(TOP_GROUPS),scan,placement" --key "$(TOP_DONT_USE_LAYOUT)" "$(TOP_CORES)" \
+	  --output $(TOP_RESULTS)/3_3_place_gp.odb \
+	  -- $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-oronsay_vu-place: $(TOP_RESULTS)/3_3_place_gp.odb
+oronsay_vu-place: oronsay_vu-global-place
+	$(TOP_STAGE) oronsay_vu-place $(TOP_BUILD)/stamps/place \
+	  --input $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_ROOT)/flow/common/connect_supplies.tcl \
+	  --config "$(TOP_CONFIG):$(TOP_GROUPS),placement" --key "$(TOP_DONT_USE_LAYOUT)" "$(TOP_CORES)" \
+	  --output $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
+	  -- $(MAKE) --no-print-directory oronsay_vu-place-run
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/floorplan.tcl \
-  $(TOP_FLOW)/post_floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/post_global_place.tcl \
-  $(TOP_FLOW)/outline.py $(TOP_ROOT)/scripts/scan_stitch.tcl
-	$(TOP_ORFS) clean_floorplan clean_place
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' $@
+.PHONY: oronsay_vu-global-place oronsay_vu-place-run
+oronsay_vu-place-run:
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	CONNECT_DB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit $(TOP_ROOT)/flow/common/connect_supplies.tcl \
+	  > $(TOP_LOGS)/3_connect_supplies.log 2>&1
+
+# clock tree balanced to the partitions' stated latency
+oronsay_vu-cts: oronsay_vu-place
+	$(TOP_STAGE) oronsay_vu-cts $(TOP_BUILD)/stamps/cts \
+	  --input $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_ABSTRACT)/vu_fold_fast.lib \
+	    $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/balance.tcl \
+	    $(TOP_ROOT)/flow/common/pre_cts.tcl $(TOP_ROOT)/flow/common/post_cts.tcl \
+	    $(TOP_ROOT)/constraints/oronsay_vu_func.sdc \
+	  --config "$(TOP_CONFIG):$(TOP_GROUPS),clock tree" --key "$(TOP_DONT_USE_LAYOUT)" "$(TOP_CORES)" \
+	  --output $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
+	  -- $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-cts
+
+oronsay_vu-route: oronsay_vu-cts
+	$(TOP_STAGE) oronsay_vu-route $(TOP_BUILD)/stamps/route \
+	  --input $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
+	  --config "$(TOP_CONFIG):$(TOP_GROUPS),clock tree" --key "$(TOP_DONT_USE_LAYOUT)" "$(TOP_CORES)" \
+	  --output $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+	  -- $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-route
+
+# final database, parasitics and the GDS with the routed partition merged in
+oronsay_vu-final: oronsay_vu-route
+	$(TOP_STAGE) oronsay_vu-final $(TOP_BUILD)/stamps/final \
+	  --input $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ROOT)/build/vu_fold/final/6_final.gds \
+	  --config "$(TOP_CONFIG):$(TOP_GROUPS),clock tree" --key "$(TOP_DONT_USE_LAYOUT)" "$(TOP_CORES)" \
+	  --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+	  -- $(MAKE) --no-print-directory oronsay_vu-final-run
+
+.PHONY: oronsay_vu-final-run
+oronsay_vu-final-run:
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-finish
+	rm -f $(TOP_RESULTS)/6_final.gds
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-gds
+
+# the newest database that the reports below read
+TOP_REPORT_ODB ?= $(TOP_RESULTS)/6_final.odb
 
 # slow corner with derates, both modes
-oronsay_vu-timing: $(TOP_REPORTS)/timing_slow.rpt
+oronsay_vu-timing:
+	$(TOP_STAGE) oronsay_vu-timing $(TOP_BUILD)/stamps/timing \
+	  --input $(TOP_REPORT_ODB) $(TOP_VIEWS) $(TOP_FLOW)/timing.tcl \
+	    $(TOP_ROOT)/constraints/oronsay_vu_func.sdc $(TOP_ROOT)/constraints/oronsay_vu_shift.sdc \
+	  --output $(TOP_REPORTS)/timing_slow.rpt \
+	  -- $(MAKE) --no-print-directory oronsay_vu-timing-run
 
-$(TOP_REPORTS)/timing_slow.rpt: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_VIEWS) $(TOP_FLOW)/timing.tcl \
-  $(TOP_ROOT)/constraints/oronsay_vu_func.sdc $(TOP_ROOT)/constraints/oronsay_vu_shift.sdc
-	rm -f $@.part
+.PHONY: oronsay_vu-timing-run
+oronsay_vu-timing-run:
+	rm -f $(TOP_REPORTS)/timing_slow.rpt.part
 	for mode in func shift; do \
-	  TIMING_MODE=$$mode TIMING_ODB=$< TIMING_ROOT=$(TOP_ROOT) \
+	  TIMING_MODE=$$mode TIMING_ODB=$(TOP_REPORT_ODB) TIMING_ROOT=$(TOP_ROOT) \
 	  TIMING_LIBS="$(call top_libs,SS) $(TOP_ABSTRACT)/vu_fold_slow.lib" \
-	  openroad -no_init -threads 4 -exit $(TOP_FLOW)/timing.tcl >> $@.part 2>&1 || exit 1; \
+	  openroad -no_init -threads 4 -exit $(TOP_FLOW)/timing.tcl >> $(TOP_REPORTS)/timing_slow.rpt.part 2>&1 || exit 1; \
 	done
-	mv $@.part $@
+	mv $(TOP_REPORTS)/timing_slow.rpt.part $(TOP_REPORTS)/timing_slow.rpt
 
-oronsay_vu-picture: $(TOP_BUILD)/placement.png
+oronsay_vu-picture:
+	$(TOP_STAGE) oronsay_vu-picture $(TOP_BUILD)/stamps/picture \
+	  --input $(TOP_REPORT_ODB) $(TOP_FLOW)/picture.tcl \
+	  --output $(TOP_BUILD)/layout.png \
+	  -- $(MAKE) --no-print-directory oronsay_vu-picture-run
 
-$(TOP_BUILD)/placement.png: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FLOW)/picture.tcl
-	PICTURE_ODB=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	openroad -gui -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/3_picture.log 2>&1
+.PHONY: oronsay_vu-picture-run
+oronsay_vu-picture-run:
+	PICTURE_ODB=$(TOP_REPORT_ODB) PICTURE_PNG=$(TOP_BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
 
 # bump map: VDD and VSS feed points on M9, a 34.56 um pitch a rail and
 # 25.92 um over the cube banks
 BUMP_PITCH ?= 34.56
 BUMP_PITCH_BANKS ?= 25.92
 
-oronsay_vu-bumps: $(TOP_BUILD)/power_sources.toml
-
-$(TOP_BUILD)/power_sources.toml: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FLOW)/bumps.tcl
-	BUMPS_ODB=$< BUMPS_DIR=$(TOP_BUILD) BUMP_PITCH=$(BUMP_PITCH) BUMP_PITCH_BANKS=$(BUMP_PITCH_BANKS) \
-	openroad -no_init -exit $(TOP_FLOW)/bumps.tcl > $(TOP_LOGS)/bumps.log 2>&1
+oronsay_vu-bumps:
+	$(TOP_STAGE) oronsay_vu-bumps $(TOP_BUILD)/stamps/bumps \
+	  --input $(TOP_REPORT_ODB) $(TOP_FLOW)/bumps.tcl --key "$(BUMP_PITCH)" "$(BUMP_PITCH_BANKS)" \
+	  --output $(TOP_BUILD)/power_sources.toml \
+	  -- env BUMPS_ODB=$(TOP_REPORT_ODB) BUMPS_DIR=$(TOP_BUILD) BUMP_PITCH=$(BUMP_PITCH) \
+	    BUMP_PITCH_BANKS=$(BUMP_PITCH_BANKS) openroad -no_init -exit $(TOP_FLOW)/bumps.tcl
 
 # static drop at the typical corner, fed at the bumps
-oronsay_vu-drop: $(TOP_REPORTS)/drop.rpt
+oronsay_vu-drop: oronsay_vu-bumps
+	$(TOP_STAGE) oronsay_vu-drop $(TOP_BUILD)/stamps/drop \
+	  --input $(TOP_REPORT_ODB) $(TOP_VIEWS) $(TOP_BUILD)/power_sources.toml $(TOP_FLOW)/drop.tcl \
+	  --output $(TOP_REPORTS)/drop.rpt \
+	  -- $(MAKE) --no-print-directory oronsay_vu-drop-run
 
-$(TOP_REPORTS)/drop.rpt: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_VIEWS) $(TOP_BUILD)/power_sources.toml \
-  $(TOP_FLOW)/drop.tcl
-	DROP_ODB=$< DROP_ROOT=$(TOP_ROOT) DROP_SOURCES=$(TOP_BUILD) \
+.PHONY: oronsay_vu-drop-run
+oronsay_vu-drop-run:
+	DROP_ODB=$(TOP_REPORT_ODB) DROP_ROOT=$(TOP_ROOT) DROP_SOURCES=$(TOP_BUILD) \
 	DROP_LIBS="$(call top_libs,TT) $(TOP_ABSTRACT)/vu_fold_typical.lib" \
-	openroad -no_init -threads 4 -exit $(TOP_FLOW)/drop.tcl > $@.log 2>&1
-	grep -A9 "IR report" $@.log > $@
+	openroad -no_init -threads 4 -exit $(TOP_FLOW)/drop.tcl > $(TOP_REPORTS)/drop.rpt.log 2>&1
+	grep -A9 "IR report" $(TOP_REPORTS)/drop.rpt.log > $(TOP_REPORTS)/drop.rpt
