@@ -53,7 +53,7 @@
       "+test=resets +seed=1 +verilator+rand+reset+2",
       "+test=resets +seed=2 +verilator+rand+reset+2",
       "+test=fullscale",
-      "+test=zeros",
+      "+test=zeros +then=ties",
       "+test=fullscale +bypass"
     ]
   },

@@ -8,7 +8,7 @@ import sys
 import numpy as np
 
 import scene
-from vu_model import CHIRPS, FOLDS, Model, beam_word, west_word
+from vu_model import CHIRPS, FOLDS, MANTISSA_WIDTH, Model, beam_word, west_word
 
 
 class Case:
@@ -199,6 +199,125 @@ def zeros(taps):
     return case, check
 
 
+def ladder(rng, bins):
+    """Walk-0 bins, from one sample of one LSB to a full-scale tone, whose
+    score exponents climb from 0 to 80 in steps of at most five."""
+    content = np.zeros((bins, CHIRPS), dtype=complex)
+    sparse = 8
+    for row in range(sparse):
+        places = rng.choice(CHIRPS, size=1 << row, replace=False)
+        content[row, places] = rng.choice((-1, 1, -1j, 1j), size=1 << row)
+    amplitudes = np.geomspace(0.7, 32767.0 * np.sqrt(2), bins - sparse)
+    for row, amplitude in enumerate(amplitudes, start=sparse):
+        content[row] = (scene.tone(int(rng.integers(CHIRPS)), rng.uniform(0, 2 * np.pi), amplitude)
+                        + scene.noise(rng, 1, amplitude / 8)[0])
+    return content
+
+
+def near_tie(model, rng, walk, fold, exponent):
+    """Eight bins whose window 3 is won by fold over fold 0 with scores of
+    the given exponent, at best one LSB apart with fold 0's score even."""
+    others = [f for f in FOLDS if f not in (0, fold)]
+    doppler = rng.integers(CHIRPS, size=2)
+    phase = rng.uniform(0, 2 * np.pi, size=2)
+    worst = np.iinfo(np.int64).max
+
+    def score_words(lanes_i, lanes_q):
+        walks = np.full(len(lanes_i), walk, dtype=np.int64)
+        return {f: np.array(model.fold_outputs(lanes_i, lanes_q, walks, f)[2], dtype=np.int64) for f in FOLDS}
+
+    # twice the margin, plus one while fold 0's score is odd
+    def distance(lanes_i, lanes_q):
+        scores = score_words(lanes_i, lanes_q)
+        difference = scores[fold] - scores[0]
+        fits = ((difference > 0) & (np.maximum.reduce([scores[f] for f in others]) < scores[0])
+                & (scores[0] >> MANTISSA_WIDTH == exponent))
+        return np.where(fits, 2 * difference + (scores[0] & 1), worst)
+
+    def lanes(amplitude, ratio):
+        content = (scene.target(8, 3, 0.0, doppler[0], amplitude, phase[0])
+                   + scene.target(8, 3, fold * scene.walk_bins(walk), doppler[1], ratio * amplitude, phase[1]))
+        value_i, value_q = scene.quantise(content)
+        return value_i[None], value_q[None]
+
+    # target amplitude for the exponent, then the ratio at which the scores cross
+    amplitude = 8.0 * 2.0 ** ((exponent - 33) / 4)
+    for _ in range(4):
+        low, high = 0.3, 3.0
+        for _ in range(30):
+            middle = (low + high) / 2
+            scores = score_words(*lanes(amplitude, middle))
+            if scores[fold][0] > scores[0][0]:
+                high = middle
+            else:
+                low = middle
+        reached = int(score_words(*lanes(amplitude, high))[0][0] >> MANTISSA_WIDTH)
+        if reached == exponent:
+            break
+        amplitude *= 2.0 ** ((exponent - reached) / 4)
+    best_i, best_q = lanes(amplitude, high)
+    best = distance(best_i, best_q)[0]
+
+    # Greedy search over single-sample changes of every size, in lanes 1 to 5
+    # that the folds read at walk 1024. Changes of one LSB move only the small
+    # terms and large ones move the peak terms by a whole step of q, so both
+    # are needed to close the gap.
+    batch = 128
+    for _ in range(300):
+        if best <= 2:
+            break
+        trial_i = np.repeat(best_i, batch, axis=0)
+        trial_q = np.repeat(best_q, batch, axis=0)
+        sizes = np.rint(2.0 ** rng.uniform(0, np.log2(max(4.0, amplitude / 2)), size=batch)).astype(np.int64)
+        lane = rng.integers(1, 6, size=batch)
+        chirp = rng.integers(CHIRPS, size=batch)
+        rows = np.arange(batch)
+        trial_i[rows, lane, chirp] += rng.integers(-sizes, sizes + 1)
+        trial_q[rows, lane, chirp] += rng.integers(-sizes, sizes + 1)
+        np.clip(trial_i, -32768, 32767, out=trial_i)
+        np.clip(trial_q, -32768, 32767, out=trial_q)
+        found = distance(trial_i, trial_q)
+        pick = int(np.argmin(found))
+        if found[pick] < best:
+            best = found[pick]
+            best_i = trial_i[pick:pick + 1]
+            best_q = trial_q[pick:pick + 1]
+    if best == worst:
+        raise RuntimeError(f"no near tie of folds {fold} and 0 at exponent {exponent}")
+    return best_i[0] + 1j * best_q[0], int(best) // 2
+
+
+def ties(taps):
+    case = Case(8)
+    model = Model(taps)
+    walk = 1024
+    bins = 32
+
+    case.beam(ladder(case.rng, bins), bins, 0)
+
+    exponents = (16, 17, 18, 19, 21, 25, 29, 31, 32, 33, 34, 35, 37, 41, 45, 49, 53, 57, 61, 65, 69, 73, 77)
+    plan = [((-1, 1, 2)[index % 3], exponent) for index, exponent in enumerate(exponents)]
+    blocks = []
+    margins = []
+    for fold, exponent in plan:
+        content, margin = near_tie(model, case.rng, walk, fold, exponent)
+        blocks.append(content)
+        margins.append(margin)
+    case.beam(np.concatenate(blocks), 8 * len(blocks), walk)
+
+    def check(model, result):
+        for row in range(bins):
+            assert len(set(result["scores"][row].values())) == 1 and result["winners"][row] == 0
+        for block, (fold, exponent) in enumerate(plan):
+            scores = result["scores"][bins + 8 * block + 3]
+            assert scores[0] >> MANTISSA_WIDTH == exponent
+            assert max(scores[f] for f in FOLDS if f not in (0, fold)) < scores[0]
+            assert scores[fold] - scores[0] == margins[block]
+        print(f"ties        near-tie margins in score LSBs {margins}")
+
+    return case, check
+
+
 def long_beams(taps):
     case = Case(7)
     for length, walk in ((8, 1024), (1000, 1536), (1024, 2048)):
@@ -220,6 +339,7 @@ CASES = {
     "fullscale": fullscale,
     "framing": framing,
     "zeros": zeros,
+    "ties": ties,
     "long_beams": long_beams,
 }
 

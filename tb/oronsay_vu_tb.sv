@@ -183,6 +183,8 @@ module oronsay_vu_tb;
   bit stall_mode = 1'b0;
   bit verbatim = 1'b0;
   longint cycle_limit = 64'd2000000;
+  longint cycle_base = 0;
+  string next_case = "";
 
   // status
   int error_count = 0;
@@ -950,7 +952,7 @@ module oronsay_vu_tb;
   // plain runs: the case streamed as it stands, each beam configured while the one before streams
   task automatic run_case();
     verbatim = 1'b1;
-    cycle_limit = longint'(stall_mode ? 6 : 3) * sample_total + 100000;
+    cycle_limit = cycle_base + longint'(stall_mode ? 6 : 3) * sample_total + 100000;
     segments.push_back('{SEGMENT_CASE, 0, sample_total});
     for (int beam = 0; beam < beam_total; beam++) begin
       if (beam > 0) begin
@@ -963,6 +965,17 @@ module oronsay_vu_tb;
       permits_granted = beam + 1;
     end
     finish_stream();
+  endtask
+
+  // a further case in the same run, after a core reset
+  task automatic run_next_case();
+    core_reset_assert();
+    case_name = next_case;
+    load_case();
+    config_belief = RESET_CONFIG;
+    core_reset_release();
+    cycle_base = cycle;
+    run_case();
   endtask
 
   // reset run: two short beams of the case replayed in turn
@@ -1312,6 +1325,9 @@ module oronsay_vu_tb;
         fail({"unknown test ", test_name});
       end
     endcase
+    if ($value$plusargs("then=%s", next_case)) begin
+      run_next_case();
+    end
     finish_run();
   end
 
