@@ -242,3 +242,4 @@ ci-flow: vu_fold-place
 	$(MAKE) --no-print-directory vu_fold-check-fails
 
 -include flow/oronsay_vu/rules.mk
+-include figures/rules.mk

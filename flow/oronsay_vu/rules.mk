@@ -204,8 +204,14 @@ oronsay_vu-bumps:
 	$(TOP_STAGE) oronsay_vu-bumps $(TOP_BUILD)/stamps/bumps \
 	  --input $(TOP_REPORT_ODB) $(TOP_FLOW)/bumps.tcl --key "$(BUMP_PITCH)" "$(BUMP_PITCH_BANKS)" \
 	  --output $(TOP_BUILD)/power_sources.toml \
-	  -- env BUMPS_ODB=$(TOP_REPORT_ODB) BUMPS_DIR=$(TOP_BUILD) BUMP_PITCH=$(BUMP_PITCH) \
-	    BUMP_PITCH_BANKS=$(BUMP_PITCH_BANKS) openroad -no_init -exit $(TOP_FLOW)/bumps.tcl
+	  -- $(MAKE) --no-print-directory oronsay_vu-bumps-run
+
+# sign-off reads the committed copy, which must equal what the flow writes
+.PHONY: oronsay_vu-bumps-run
+oronsay_vu-bumps-run:
+	BUMPS_ODB=$(TOP_REPORT_ODB) BUMPS_DIR=$(TOP_BUILD) BUMP_PITCH=$(BUMP_PITCH) \
+	  BUMP_PITCH_BANKS=$(BUMP_PITCH_BANKS) openroad -no_init -exit $(TOP_FLOW)/bumps.tcl
+	cmp $(TOP_BUILD)/power_sources.toml $(TOP_ROOT)/signoff/oronsay_vu.power.toml
 
 # static drop at the typical corner, fed at the bumps
 oronsay_vu-drop: oronsay_vu-bumps

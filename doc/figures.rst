@@ -1,0 +1,353 @@
+Oronsay-VU figures across both levels
+=====================================
+
+Sign-off judges ``oronsay_vu`` and ``vu_fold`` one level at a time, with
+the partition seen from the top through its Liberty view. The figure
+scripts measure what only the two levels together show: flat timing of the
+top with its four partitions, the clock arrivals of both levels, the
+layout shares of each level and the static drop of a partition added to
+the top's drop under it. Each script prints ``FIGURE name value`` lines and
+``CHECK PASS`` or ``CHECK FAIL`` lines, and writes them to
+``build/figures/NAME/figures.txt`` beside one log per session.
+
+Inputs
+------
+
+Every input is a make variable whose default is an output of sign-off.
+A missing or unreadable input fails the script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Used by
+   * - ``FIGURES_FOLD_NETLIST``, ``FIGURES_TOP_NETLIST``
+     - ``build/signoff/NAME/layout/final.v``
+     - flat timing, clock figures
+   * - ``FIGURES_FOLD_PARASITICS``, ``FIGURES_TOP_PARASITICS``
+     - ``build/signoff/NAME/parasitics``, one ``CORNER.spef`` a corner
+     - flat timing, clock figures
+   * - ``FIGURES_FOLD_DB``, ``FIGURES_TOP_DB``
+     - ``build/signoff/NAME/layout/final.odb``
+     - layout figures
+   * - ``FIGURES_FOLD_REPORT``
+     - ``build/signoff/vu_fold/report.json``
+     - combined drop
+   * - ``FIGURES_TOP_DROP_VDD``, ``FIGURES_TOP_DROP_VSS``
+     - ``build/signoff/oronsay_vu/ir/RAIL.voltage.csv``
+     - combined drop
+   * - ``FIGURES_CLOCK_TREE``
+     - 1, clocks propagated
+     - flat timing, clock figures
+
+The flat sessions read the kit's LVT, RVT and SLVT Liberty of the corner
+and the register files' Liberty, both netlists linked at ``oronsay_vu``,
+the top's parasitics, the partition's parasitics once for each of
+``u_fold0`` to ``u_fold3`` (``read_spef -path``), and the top's SDC of the
+mode with ``SIGNOFF_MODE`` set. The partition's Liberty view is not read,
+so every path inside a partition is timed on its own cells. A session
+fails when the link is incomplete, or when a driver with a load has no
+parasitics (``report_parasitic_annotation``). Drivers whose net has no
+load, such as the unused outputs of ``fakeregfile_64x64``, need none.
+
+Flat timing
+-----------
+
+``make flat-timing`` runs modes ``func`` and ``shift`` at SS and FF. Per
+mode and corner it gives setup and hold WNS and TNS, the number of
+unconstrained endpoints, and for each partition the worst setup and hold
+path through its input pins and through its output pins. Setup is judged
+at SS and hold at both corners.
+
+The port budgets of the specification (section Partition timing) are
+checked on arrival times. The mean clock arrival of a partition is the
+mean over its flip-flops of the midpoint between early and late clock
+arrival, with the register files left out as the partition's constraints
+leave them out. While the clocks are ideal it is 0. The arrival at a
+boundary pin is taken at the leaf pin on the partition's side (input
+buffer input, output buffer output), so the short wire between pin and
+buffer is counted in the arrival. With period T, share 0.40 and the
+uncertainties of the constraints, the conditions are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Late arrival less the mean
+     - Early arrival less the mean
+   * - inputs
+     - at most 0.40 T (333.3 ps in ``func``), at SS
+     - at least 0, at SS and FF
+   * - outputs
+     - at most 0.60 T - 25 ps (475 ps in ``func``), at SS
+     - at least 8 ps, at SS and FF
+
+In mode ``func`` the window path is held to DR-1 of the design review. The
+distribution registers (E2) of a partition are the startpoints of the
+paths through its ``win_valid``, ``win_chirp``, ``win_walk`` and
+``win_data`` pins. The figures are the worst hold slack through those pins
+(E2 to E3) and the worst hold slack into the D pins of the distribution
+registers (E1 to E2), both judged at zero.
+
+Clock figures
+-------------
+
+``make clock-figures`` runs mode ``func`` at SS, TT and FF with propagated
+clocks, and fails when ``clk`` is ideal. The sinks are every flip-flop
+clocked by ``clk`` and both clock pins of every register file, at both
+levels. Each sink's arrival is the midpoint between its early and late
+arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - insertion, min and max
+     - earliest early and latest late arrival over all sinks
+   * - skew
+     - largest less smallest midpoint, over all sinks and per level
+   * - partition clock-port latency
+     - mean midpoint over the partition's sinks less the midpoint at the
+       input of the first cell behind its ``clk`` pin
+   * - E2 offset
+     - mean midpoint of a partition's distribution registers less that of
+       the port registers that they feed
+
+The clock-port latency must lie within ``FIGURES_FOLD_LATENCY_TOLERANCE``
+(20 ps) of the stated figure of each corner
+(``FIGURES_FOLD_LATENCY_SS``, ``_TT``, ``_FF``). The defaults of 290, 210
+and 170 ps are the development figures below, and will follow the figure
+that the specification states. The E2 offset must lie between 0 and
+``FIGURES_E2_OFFSET`` (20 ps) at SS, and must not be negative at the
+other corners, because the partition's inputs repair hold against a
+launch no earlier than the mean.
+
+Layout figures
+--------------
+
+``make layout-figures`` reads each level's database and fails when a
+database holds another design or lacks its macros (four register files in
+``vu_fold``, eight cube banks and four partitions in ``oronsay_vu``).
+Logic cells are all cells with a signal pin, so taps, fill and decaps are
+left out, and tie cells and clock buffers are counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - hold-buffer share
+     - area of the cells that hold repair inserted (named ``hold*``) over
+       the area of all logic cells
+   * - SLVT share
+     - SLVT logic cells (``*_SL``) over all logic cells, by count and by
+       area
+   * - utilisation
+     - logic-cell area over the core area less the macros' area
+   * - row utilisation
+     - logic-cell area over the area of the rows
+
+Combined drop
+-------------
+
+``make ir-combined`` adds, for each rail and each partition, the
+partition's own worst static drop (item ``drop/RAIL`` of its sign-off
+report) to the top's drop at that partition, which is the worst drop of
+the top's drop map at the rows of instance ``u_foldN``. The sum must stay
+within the two shares of the specification (section Power), 1.0 % plus
+2.0 % of the 0.70 V supply. A missing report item, a drop map without a
+row for some partition or an unreadable voltage fails the script.
+
+Failing inputs
+--------------
+
+Each ``-fails`` target runs its script on broken inputs and passes only if
+the script fails for the expected reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Broken inputs
+   * - ``flat-timing-fails``
+     - a partition netlist without its module, the top's parasitics read
+       as the partition's, parasitics that are absent
+   * - ``clock-figures-fails``
+     - ideal clocks, a stated latency 100 ps above the figure
+   * - ``layout-figures-fails``
+     - the two databases swapped, an absent database
+   * - ``ir-combined-fails``
+     - a drop map without ``u_fold2``, a partition report without drop
+       items
+
+Development figures
+-------------------
+
+The figures below are development figures only, since no level had been
+routed. ``make figures-development`` wrote both levels in sign-off's
+layout from these databases:
+
+- ``vu_fold`` after its clock tree (``build/vu_fold/cts/4_cts.odb``),
+- ``oronsay_vu`` after global placement, legalised and given a plain clock
+  tree in the same session. That tree is not balanced against the
+  partitions' insertion delay and stands in for the top's own tree.
+
+Both parasitics are placement estimates, with one set of wire values for
+every corner. The scripts then ran with ``FIGURES_DEVELOPMENT=1``. Flat
+timing took about 4 minutes, the clock figures about 4 minutes, the layout
+figures 2 s and each ``-fails`` target up to 2 minutes.
+
+Flat timing, worst over the four partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - setup WNS
+     - -610.0
+     - -306.8
+     - 647.8
+     - 740.1
+   * - hold WNS
+     - -326.1
+     - -245.9
+     - -193.9
+     - -147.3
+   * - unconstrained endpoints
+     - 0
+     - 0
+     - 48,693
+     - 48,693
+   * - input late margin
+     - -36.1 (``u_fold3``)
+     - 103.9
+     - -406.3 (``u_fold0``)
+     - -262.7
+   * - input early margin
+     - -279.2 (``u_fold1``)
+     - -182.1
+     - -290.5
+     - -193.6
+   * - output late margin
+     - 195.6
+     - 339.0
+     - 5,730.5
+     - 5,864.4
+   * - output early margin
+     - 44.1
+     - 12.6
+     - 88.9
+     - 24.5
+   * - hold E2 to E3
+     - -193.9 (``u_fold1``)
+     - -147.3
+     - not timed
+     - not timed
+   * - hold E1 to E2
+     - 130.5 (``u_fold3``)
+     - 57.6
+     - not timed
+     - not timed
+
+The worst setup path at SS in ``func`` runs from the end of a scan chain in
+``u_fold3`` (``scan_end_0``) to the scan input of ``u_skid/head_data[5]``
+at the west end of the top, with 662 ps of wire. Scan inputs keep their
+setup check in ``func``, because the kit's scan flops do not condition it
+on ``SE``. The hold failures on the window path follow from the stand-in
+top tree, which clocks the distribution registers 109 to 216 ps ahead of
+the partitions' port registers.
+
+In mode ``shift``, with ``scan_en`` held at 1, no rising edge passes the
+``ICGx1`` clock gates, while the falling edge does. The gates' rising arc
+from ``CLK`` to ``GCLK`` carries no condition and their falling arcs are
+conditioned on ``ENA`` and ``SE``. Why the timer drops the rising arc was
+not traced. The registers behind the gates are unclocked in ``shift``
+(48,693 endpoints flat, 10,693 in the partition alone, the same in sta and
+in openroad), so the outputs of ``u_fold0`` to ``u_fold2`` show no path,
+and the ``shift`` figures above cover only the ungated registers.
+
+Clock figures, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - insertion, min to max
+     - 307.6 to 937.3
+     - 228.4 to 721.0
+     - 184.2 to 599.5
+   * - skew, all 25,506 sinks
+     - 558.1
+     - 438.6
+     - 371.2
+   * - skew, one partition
+     - 161.9
+     - 141.1
+     - 130.4
+   * - mean arrival, top
+     - 509.1
+     - 380.1
+     - 307.6
+   * - partition clock-port latency
+     - 287.1 to 291.0
+     - 211.4 to 214.3
+     - 167.4 to 169.6
+   * - E2 offset
+     - -215.6 to -176.3
+     - -172.7 to -133.5
+     - -148.1 to -109.0
+
+Layout figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``vu_fold`` (clock tree)
+     - ``oronsay_vu`` (global placement)
+   * - logic cells
+     - 66,156
+     - 12,220
+   * - hold buffers, share of cell area
+     - 2,507, 2.15 %
+     - none
+   * - SLVT share, count and area
+     - 20.76 %, 21.02 %
+     - 13.63 %, 9.95 %
+   * - utilisation
+     - 52.90 %
+     - 1.85 %
+   * - row utilisation
+     - 53.91 %
+     - 6.04 %
+
+The top's utilisation is low because its logic sits in one band under the
+partitions and the strip below holds no rows.
+
+The combined drop could not be formed. The partition's sign-off report
+holds no ``ir`` items yet, so ``ir-combined`` fails on the missing figure.
+The top's share was read from the drop estimate of the placed top, fed at
+the bumps with 5 W/mm2 over each partition. At the partitions it is
+1.04 % to 1.13 % on VDD and 1.67 % to 1.81 % on VSS.
+
+Not checked
+-----------
+
+- Nothing here ran on routed levels or extracted parasitics.
+- Timing runs at SS and FF only, and the clock figures in ``func`` only.
+- The scripts do not judge overall skew or insertion delay, which the
+  specification bounds nowhere.
+- The hold buffers are known by name alone, so a hold buffer renamed by a
+  later step is not counted.
+- The combined drop adds two worst cases and takes the top's drop at the
+  node where the solver attaches each partition, not over its whole
+  footprint.
