@@ -39,7 +39,7 @@ model-check:
 # trees, routing and GDS are not part of the flows yet, so the layout,
 # timing and deck checks fail on missing files until they are.
 .PHONY: signoff
-signoff: vu_fold-final oronsay_vu
+signoff: vu_fold-eco oronsay_vu
 	signoff run signoff/vu_fold.toml -j $(NUM_CORES)
 	signoff run signoff/oronsay_vu.toml -j $(NUM_CORES)
 
@@ -70,8 +70,11 @@ FOLD_DIR := $(BUILD_DIR)/vu_fold
 FOLD_WORK := $(CURDIR)/$(FOLD_DIR)/orfs
 FOLD_RESULTS := $(FOLD_WORK)/results/asap7/vu_fold/base
 FOLD_REPORTS := $(FOLD_WORK)/reports/asap7/vu_fold/base
+# The partition's thread count is pinned, because placement and the clock
+# tree do not repeat exactly under another one.
+FOLD_CORES := 8
 FOLD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/$(FOLD_CONFIG) WORK_HOME=$(FOLD_WORK) NUM_CORES=$(NUM_CORES)
+  DESIGN_CONFIG=$(CURDIR)/$(FOLD_CONFIG) WORK_HOME=$(FOLD_WORK) NUM_CORES=$(FOLD_CORES)
 FOLD_GROUPS := design,macros,every stage
 
 .PHONY: vu_fold-synth vu_fold-floorplan vu_fold-place vu_fold-report vu_fold-check
@@ -100,7 +103,7 @@ vu_fold-floorplan: vu_fold-synth
 	    flow/vu_fold/floorplan.tcl flow/vu_fold/pins.tcl flow/vu_fold/macros.tcl \
 	    flow/vu_fold/pdn.tcl flow/vu_fold/footprint.tcl scripts/scan_stitch.tcl \
 	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),floorplan,scan" \
-	  --key "$(DONT_USE_LAYOUT)" "$(NUM_CORES)" \
+	  --key "$(DONT_USE_LAYOUT)" "$(FOLD_CORES)" \
 	  --output $(FOLD_DIR)/floorplan/2_floorplan.odb \
 	  -- $(MAKE) --no-print-directory vu_fold-floorplan-run
 
@@ -117,7 +120,7 @@ vu_fold-place: vu_fold-floorplan
 	  --input $(FOLD_DIR)/floorplan/2_floorplan.odb $(FOLD_DIR)/floorplan/2_floorplan.sdc \
 	    flow/vu_fold/post_global_place.tcl scripts/scan_stitch.tcl flow/common/connect_supplies.tcl \
 	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),scan,placement" \
-	  --key "$(DONT_USE_LAYOUT)" "$(NUM_CORES)" \
+	  --key "$(DONT_USE_LAYOUT)" "$(FOLD_CORES)" \
 	  --output $(FOLD_DIR)/place/3_place.odb \
 	  -- $(MAKE) --no-print-directory vu_fold-place-run
 	$(MAKE) --no-print-directory vu_fold-report
@@ -137,7 +140,7 @@ vu_fold-report:
 	$(STAGE) vu_fold-report $(FOLD_DIR)/report/stamp \
 	  --input $(FOLD_DIR)/place/3_place.odb $(FOLD_DIR)/place/3_place.sdc \
 	    $(FOLD_DIR)/place/scan_chains.rpt flow/common/report.tcl flow/common/image.tcl \
-	  --key "$(NUM_CORES)" \
+	  --key "$(FOLD_CORES)" \
 	  --output $(FOLD_DIR)/place/report.txt $(FOLD_DIR)/place/place.png \
 	  -- $(MAKE) --no-print-directory vu_fold-report-run
 
@@ -162,7 +165,7 @@ vu_fold-cts: vu_fold-place
 	  --input $(FOLD_DIR)/place/3_place.odb $(FOLD_DIR)/place/3_place.sdc \
 	    flow/common/pre_cts.tcl flow/common/post_cts.tcl constraints/vu_fold_func.sdc \
 	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),clock tree" \
-	  --key "$(DONT_USE_LAYOUT)" "$(NUM_CORES)" "$(FOLD_CORNERS)" \
+	  --key "$(DONT_USE_LAYOUT)" "$(FOLD_CORES)" "$(FOLD_CORNERS)" \
 	  --output $(FOLD_DIR)/cts/4_cts.odb $(FOLD_DIR)/cts/4_cts.sdc \
 	  -- $(MAKE) --no-print-directory vu_fold-cts-run
 
@@ -177,7 +180,7 @@ vu_fold-route: vu_fold-cts
 	$(STAGE) vu_fold-route $(FOLD_DIR)/route/stamp \
 	  --input $(FOLD_DIR)/cts/4_cts.odb $(FOLD_DIR)/cts/4_cts.sdc \
 	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),clock tree" \
-	  --key "$(DONT_USE_LAYOUT)" "$(NUM_CORES)" "$(FOLD_CORNERS)" \
+	  --key "$(DONT_USE_LAYOUT)" "$(FOLD_CORES)" "$(FOLD_CORNERS)" \
 	  --output $(FOLD_DIR)/route/5_route.odb $(FOLD_DIR)/route/5_route.sdc \
 	  -- $(MAKE) --no-print-directory vu_fold-route-run
 
@@ -192,7 +195,7 @@ vu_fold-final: vu_fold-route
 	$(STAGE) vu_fold-final $(FOLD_DIR)/final/stamp \
 	  --input $(FOLD_DIR)/route/5_route.odb $(FOLD_DIR)/route/5_route.sdc \
 	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),clock tree" \
-	  --key "$(DONT_USE_LAYOUT)" "$(NUM_CORES)" "$(FOLD_CORNERS)" \
+	  --key "$(DONT_USE_LAYOUT)" "$(FOLD_CORES)" "$(FOLD_CORNERS)" \
 	  --output $(FOLD_DIR)/final/6_final.odb $(FOLD_DIR)/final/6_final.gds $(FOLD_DIR)/final/6_final.v \
 	    $(FOLD_DIR)/final/6_final.sdc \
 	  -- $(MAKE) --no-print-directory vu_fold-final-run
@@ -207,6 +210,29 @@ vu_fold-final-run:
 	cp $(FOLD_RESULTS)/6_final.odb $(FOLD_RESULTS)/6_final.gds $(FOLD_RESULTS)/6_final.v \
 	  $(FOLD_RESULTS)/6_final.sdc $(FOLD_DIR)/final/
 	cp $(FOLD_RESULTS)/6_final.spef $(FOLD_DIR)/final/
+
+# threshold-voltage swaps on the routed database for the last setup misses,
+# then the GDS again from its DEF
+FOLD_ECO_MARGIN ?= 3
+.PHONY: vu_fold-eco vu_fold-eco-run
+vu_fold-eco: vu_fold-final
+	$(STAGE) vu_fold-eco $(FOLD_DIR)/eco/stamp \
+	  --input $(FOLD_DIR)/final/6_final.odb $(FOLD_DIR)/final/6_final.spef constraints/vu_fold_func.sdc \
+	    flow/vu_fold/eco.tcl \
+	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),clock tree" \
+	  --key "$(FOLD_ECO_MARGIN)" \
+	  --output $(FOLD_DIR)/eco/6_eco.odb $(FOLD_DIR)/eco/6_eco.gds $(FOLD_DIR)/eco/6_eco.v \
+	  -- $(MAKE) --no-print-directory vu_fold-eco-run
+
+vu_fold-eco-run:
+	mkdir -p $(FOLD_DIR)/eco
+	ECO_DB=$(FOLD_DIR)/final/6_final.odb ECO_SPEF=$(FOLD_DIR)/final/6_final.spef \
+	  ECO_SDC=constraints/vu_fold_func.sdc ECO_OUT=$(FOLD_DIR)/eco ECO_MARGIN_PS=$(FOLD_ECO_MARGIN) \
+	  openroad -no_init -threads $(FOLD_CORES) -exit flow/vu_fold/eco.tcl > $(FOLD_DIR)/eco/eco.log 2>&1 \
+	  || { tail -20 $(FOLD_DIR)/eco/eco.log; exit 1; }
+	cp $(FOLD_DIR)/eco/6_eco.def $(FOLD_RESULTS)/6_final.def
+	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' $(FOLD_CORNERS) do-gds
+	cp $(FOLD_RESULTS)/6_final.gds $(FOLD_DIR)/eco/6_eco.gds
 
 # floorplan and scan targets held against the placed database
 vu_fold-check:

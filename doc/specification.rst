@@ -514,6 +514,12 @@ accepted since the core reset, modulo 128. The expected words assume the
      - 2,032
      - 2,032
      - beams of 8, 1,000 and 1,024 bins, light content
+   * - ``ties``
+     - 216
+     - 216
+     - exact four-way ties from one LSB to full scale, then pairs of folds
+       whose scores differ by a few LSBs at exponents 16 to 35; played after
+       ``zeros`` and a core reset
 
 Partition timing
 ----------------

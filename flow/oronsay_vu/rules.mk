@@ -28,6 +28,9 @@ TOP_FOLD_SPEF := $(TOP_ROOT)/build/vu_fold/final/6_final.spef
 TOP_FOLD_PROPAGATED := 1
 endif
 TOP_FOLD_SDC = $(TOP_ROOT)/constraints/vu_fold_func.sdc
+# the routed partition's layout for the assembled GDS
+VU_FOLD_GDS ?= $(TOP_ROOT)/build/vu_fold/eco/6_eco.gds
+export VU_FOLD_GDS
 
 # the kit's views in the partition's flavours
 TOP_VTS = LVT RVT SLVT
@@ -53,7 +56,8 @@ TOP_VERILOG_FILES = $(addprefix $(TOP_ROOT)/rtl/, \
 # DFFHQx4 has no scan twin; scan flops come from the scan swap.
 TOP_DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
-TOP_CORES = $(or $(NUM_CORES),4)
+# pinned, so that placement repeats exactly
+TOP_CORES := 6
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) \
@@ -152,8 +156,9 @@ oronsay_vu-route: oronsay_vu-cts
 # final database, parasitics and the GDS with the routed partition merged in
 oronsay_vu-final: oronsay_vu-route
 	$(TOP_STAGE) oronsay_vu-final $(TOP_BUILD)/stamps/final \
-	  --input $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ROOT)/build/vu_fold/final/6_final.gds \
-	  --config "$(TOP_CONFIG):$(TOP_GROUPS),clock tree" --key "$(TOP_DONT_USE_LAYOUT)" "$(TOP_CORES)" \
+	  --input $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(VU_FOLD_GDS) \
+	    $(TOP_FLOW)/pre_final_report.tcl \
+	  --config "$(TOP_CONFIG):$(TOP_GROUPS),clock tree,final report" --key "$(TOP_DONT_USE_LAYOUT)" "$(TOP_CORES)" \
 	  --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	  -- $(MAKE) --no-print-directory oronsay_vu-final-run
 
