@@ -269,3 +269,4 @@ ci-flow: vu_fold-place
 
 -include flow/oronsay_vu/rules.mk
 -include figures/rules.mk
+-include sim/rules.mk

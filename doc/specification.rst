@@ -816,7 +816,7 @@ Scan
 Every flip-flop is on a scan chain except the first stage of each data
 synchroniser and both stages of the two reset synchronisers, whose
 asynchronous clear has no scan flop in the kit. ``scan_mode`` bypasses the
-reset synchronisers, so those flops hold no state that a test needs. A partition has eight chains, and the top threads each of its chains
-0 to 7 through one chain of every partition and a segment of its own. Chain
-8 holds the ring domain. ``scan_mode`` bypasses the reset synchronisers and
-holds ``scan_out`` low when it is 0.
+reset synchronisers, so those flops hold no state that a test needs, and it
+holds ``scan_out`` low when it is 0. A partition has eight chains, and the
+top threads each of its chains 0 to 7 through one chain of every partition
+and a segment of its own. Chain 8 holds the ring domain.
