@@ -37,6 +37,13 @@ for {set round 0} {$round < 5} {incr round} {
       set db_inst [$block findInst $name]
       if {$db_inst eq "NULL"} continue
       set master [[$db_inst getMaster] getName]
+      # the clock tree keeps its cells, so that the latency stays as stated
+      set clocked 0
+      foreach iterm [$db_inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clocked 1 }
+      }
+      if {$clocked || [string match ICG* $master]} continue
       if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
       dict set candidates $name "${stem}SL"
     }
@@ -53,8 +60,8 @@ for {set round 0} {$round < 5} {incr round} {
 }
 puts "eco: $swapped cells on their SLVT twin"
 
-report_worst_slack -max -corner slow
-report_worst_slack -min -corner fast
+report_worst_slack -max
+report_worst_slack -min
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
