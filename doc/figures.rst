@@ -182,6 +182,97 @@ the script fails for the expected reason.
      - a drop map without ``u_fold2``, a partition report without drop
        items
 
+Routed figures
+--------------
+
+The scripts were run on the sign-off outputs of the routed ``vu_fold-r5``
+(after its ECO) and of the routed top ``oronsay_vu-r3``, whose tree was
+balanced to views of the same partition layout. Flat instance and net names
+that hold a '/' are renamed in copies of both netlists and SPEF files
+(``figures/flat_names.py``), because sta splits them at the '/' and, in a
+first run, annotated none of 346,437 drivers. The flat reports therefore
+show such names with ``__``.
+
+.. list-table:: Flat timing (ps)
+   :header-rows: 1
+
+   * - Figure
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - setup WNS
+     - +4.0
+     - +230.4
+     - +607.0
+     - +720.0
+   * - hold WNS
+     - -2.4
+     - -25.2
+     - +30.6
+     - -17.7
+   * - E1 to E2 hold, worst partition
+     - +3.2
+     - -12.6
+     - not timed
+     - not timed
+   * - E2 to E3 hold, worst partition
+     - +103.6
+     - +16.3
+     - not timed
+     - not timed
+
+The input budget is exceeded at SS in every partition: the window arrives
+339 to 423 ps after the mean clock at the partitions' input pins, against
+333.3 ps, while the flat paths still meet setup. Output budgets hold. In
+mode shift no path leaves a partition, because the gated scan flops get no
+rising clock edge in OpenSTA while the clock gates' test enable is held at
+1; the checks that need such paths fail and are listed.
+
+.. list-table:: Clock figures at SS (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - insertion, all 25,506 sinks of both levels
+     - 267.6 to 607.7 (mean 505.8)
+   * - skew, all sinks
+     - 283.5
+   * - skew inside each partition
+     - 45.7
+   * - mean arrival in u_fold0 to u_fold3
+     - 515.5, 519.5, 494.3, 493.3
+   * - clock-port latency (stated 275)
+     - 251.3 to 251.6
+   * - E2 offset, u_fold0 to u_fold3
+     - -13.5, +0.4, +22.4, +45.4
+
+The clock-port latency is 186.3 ps at TT (stated 205) and 148.9 ps at FF
+(stated 164), both within 20 ps. At SS it misses by 23.5 ps.
+
+.. list-table:: Layout figures
+   :header-rows: 1
+
+   * - Figure
+     - ``vu_fold``
+     - ``oronsay_vu``
+   * - cells
+     - 65,466
+     - 14,901
+   * - hold buffers, share of cell area
+     - 2,115, 1.82 %
+     - 2,162, 7.43 %
+   * - SLVT share of cells, count / area
+     - 21.33 % / 21.72 %
+     - 10.51 % / 8.65 %
+   * - utilisation, cells over core less macros
+     - 52.62 %
+     - 2.08 %
+
+The combined drop fails on both rails of every partition: 3.62 to 3.69 %
+on VDD and 4.51 to 4.61 % on VSS against 3 %, nearly all of it the
+partition's own drop (2.89 % and 3.34 %).
+
 Development figures
 -------------------
 

@@ -50,6 +50,23 @@ $(FIGURES_FLAT_TARGETS): export FLAT_FOLD_NETLIST = $(FIGURES_FOLD_NETLIST)
 $(FIGURES_FLAT_TARGETS): export FLAT_TOP_NETLIST = $(FIGURES_TOP_NETLIST)
 $(FIGURES_FLAT_TARGETS): export FLAT_FOLD_PARASITICS = $(FIGURES_FOLD_PARASITICS)
 $(FIGURES_FLAT_TARGETS): export FLAT_TOP_PARASITICS = $(FIGURES_TOP_PARASITICS)
+
+# sta splits a flat name at its '/' when it resolves a SPEF against a
+# Verilog netlist, so the passing runs read copies with those renamed
+FIGURES_NAMES = $(FIGURES_BUILD)/names
+flat-timing clock-figures: export FLAT_FOLD_NETLIST = $(FIGURES_NAMES)/fold/final.v
+flat-timing clock-figures: export FLAT_TOP_NETLIST = $(FIGURES_NAMES)/top/final.v
+flat-timing clock-figures: export FLAT_FOLD_PARASITICS = $(FIGURES_NAMES)/fold
+flat-timing clock-figures: export FLAT_TOP_PARASITICS = $(FIGURES_NAMES)/top
+.PHONY: figures-names
+figures-names:
+	mkdir -p $(FIGURES_NAMES)/fold $(FIGURES_NAMES)/top
+	$(FIGURES_PYTHON) figures/flat_names.py netlist $(FIGURES_FOLD_NETLIST) $(FIGURES_NAMES)/fold/final.v
+	$(FIGURES_PYTHON) figures/flat_names.py netlist $(FIGURES_TOP_NETLIST) $(FIGURES_NAMES)/top/final.v
+	for corner in SS TT FF; do \
+	  $(FIGURES_PYTHON) figures/flat_names.py spef $(FIGURES_FOLD_PARASITICS)/$$corner.spef $(FIGURES_NAMES)/fold/$$corner.spef && \
+	  $(FIGURES_PYTHON) figures/flat_names.py spef $(FIGURES_TOP_PARASITICS)/$$corner.spef $(FIGURES_NAMES)/top/$$corner.spef || exit 1; \
+	done
 $(FIGURES_FLAT_TARGETS): export FLAT_SDC_func = constraints/oronsay_vu_func.sdc
 $(FIGURES_FLAT_TARGETS): export FLAT_SDC_shift = constraints/oronsay_vu_shift.sdc
 $(FIGURES_FLAT_TARGETS): export FLAT_CLOCK_TREE = $(FIGURES_CLOCK_TREE)
@@ -67,7 +84,7 @@ flat-timing flat-timing-fails: export FLAT_SETUP_UNCERTAINTY = $(FIGURES_SETUP_U
 flat-timing flat-timing-fails: export FLAT_HOLD_UNCERTAINTY = $(FIGURES_HOLD_UNCERTAINTY)
 
 .PHONY: flat-timing flat-timing-fails
-flat-timing:
+flat-timing: figures-names
 	$(FIGURES_RUN) --out $(FIGURES_BUILD)/flat_timing \
 	  $(foreach session,$(FIGURES_TIMING_SESSIONS),--session $(session)) -- $(FIGURES_STA) figures/flat_timing.tcl
 
@@ -105,7 +122,7 @@ clock-figures clock-figures-fails: export FLAT_E2_OFFSET = $(FIGURES_E2_OFFSET)
 clock-figures clock-figures-fails: export FLAT_E2_OFFSET_CORNER = SS
 
 .PHONY: clock-figures clock-figures-fails
-clock-figures:
+clock-figures: figures-names
 	$(FIGURES_RUN) --out $(FIGURES_BUILD)/clock_figures \
 	  $(foreach corner,$(FIGURES_CLOCK_CORNERS),--session func:$(corner)) -- $(FIGURES_STA) figures/clock_figures.tcl
 

@@ -1,11 +1,14 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table. Timing is
-at SS (0.63 V, 100 C) with 5 % OCV on cells and nets, 25 ps of setup
-uncertainty and ideal clocks, with placement parasitics. Hold is reported
-before any repair. Overflow is that of a trial global route after
-placement. Area is the cells' area without macros.
+Every run that decided something has a record beside this table. Up to
+global placement, timing is at SS (0.63 V, 100 C) with 5 % OCV on cells and
+nets, 25 ps of setup uncertainty and ideal clocks, with placement
+parasitics, and hold is reported before any repair. For routed runs the
+figures are sign-off's: setup in mode func at SS and hold at FF, both with
+extracted parasitics and propagated clocks, and DRC from the kit's deck.
+Overflow is that of global routing. Area is the cells' area without
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -73,3 +76,30 @@ placement. Area is the cells' area without macros.
      - not run
      - not run
      - 10,452 cells at synthesis
+   * - ``vu_fold-r4``
+     - ``0e18cd7`` flow, ``vu_fold-r3`` placement
+     - GDS, full sign-off (FAIL: ir, slack)
+     - -6.2
+     - -6.2
+     - +0.7
+     - 0
+     - 0
+     - 8,472
+   * - ``vu_fold-r5``
+     - ``5441eee``
+     - GDS after ECO, full sign-off (FAIL: ir)
+     - +0.35
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 8,472
+   * - ``oronsay_vu-r3``
+     - ``2ca2e60``, ``vu_fold-r4`` views
+     - assembled GDS, sign-off without drc (FAIL)
+     - +35.4
+     - 0
+     - -25.2
+     - 0
+     - not run
+     - 2,122

@@ -12,57 +12,73 @@ CFAR detector, one range bin every 128 cycles of the 1.2 GHz core clock.
 The design is SystemVerilog, implemented on ASAP7 with ORFS synthesis and
 the project's own Tcl stages.
 
-![vu_fold after global placement](runs/images/vu_fold_place_r3.png)
+![vu_fold routed](runs/images/vu_fold_route_r4.png)
 
-`vu_fold` after global placement (run `vu_fold-r3`): resampler (green),
-FFT (yellow) with its delay-line macros on the north edge, scorer (cyan)
-and the spectrum buffer's two macros on the east edge (magenta).
+`vu_fold` routed (runs `vu_fold-r4` and `vu_fold-r5`, which gave the same
+layout): resampler (green), FFT (yellow) with its delay-line register files
+on the north edge, scorer (cyan) and the spectrum buffer's two register
+files on the east edge (magenta).
+
+![oronsay_vu routed](runs/images/oronsay_vu_route_r3.png)
+
+The top routed (run `oronsay_vu-r3`): the four partitions along the north
+edge, the strip below them with the cube banks at its centre.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed. Clock trees, routing and GDS have not been built yet, so the
-clock and drop targets below are still unmeasured. No full sign-off run
-has been made, so `signoff/pending` holds no rows yet. What is open is
-listed below and in the run records under `runs/`.
+The design is **not signed off**. Both levels are routed to GDS, and the
+top's GDS holds the routed partition. `signoff run signoff/vu_fold.toml`
+ends in SIGNOFF FAIL on the static drop alone (`vu_fold-r5`); the top's
+sign-off, run with drc left out while other checks fail, ends in SIGNOFF
+FAIL on eight checks (`oronsay_vu-r3`). `signoff/pending` lists every miss
+with its figure. The RTL is frozen (below).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `function-r1` |
-| Throughput | 128 cycles a bin | 128 cycles a bin | bench `test=workload`, RTL, `0f7f131` |
-| Last window read to first east word | 200 cycles | 179 cycles (worst of 12 runs) | bench, RTL, `0f7f131` |
-| Bank read to resampler input register | 4 cycles, equal in all partitions | 4 cycles by design (E0 to E4) | netlist probe not run yet |
-| Partition setup WNS at SS after placement | within 5 % of 833.3 ps | -22.9 ps (TNS -369 ps) | `vu_fold-r3`, `c84ab36` |
-| Top setup WNS at SS after placement | within 5 % of 833.3 ps | -12.3 ps (TNS -58 ps) | `oronsay_vu-r2`, `2c76cf4` |
-| Clock skew, all core-clock sinks | 100 ps | not measured (no clock tree) | |
-| Insertion delay | 600 ps | not measured | |
-| Partition clock-port latency | stated, met within 20 ps | not stated yet | |
-| Hold buffers | 8 % of cell area (partition), 10 % (top) | not measured | |
-| SLVT share of cells | 28 % | 21.8 % (partition, placed) | `vu_fold-r3` |
-| Static IR drop | 3 % a rail (1.0 % partition, 2.0 % top) | top only, 1.47 % VDD, 1.81 % VSS (estimate, placed top, planned power) | `oronsay_vu-r2` |
-| Partition size | about 30,000 cells | 61,068 cells at synthesis, TAPS = 2 | `vu_fold-r3` |
-| Top outline | about 1.6 : 1 | 531.8 x 335.9 um (1.58 : 1) | `oronsay_vu-r2` |
+| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `vu_fold-r5`, `5441eee` |
+| Throughput | 128 cycles a bin | 128 cycles a bin | bench `test=workload` in sign-off, `vu_fold-r5` |
+| Last window read to first east word | 200 cycles | 179 cycles, worst of 12 runs, on the RTL and with the partition's netlists | sign-off `bench` and `gatesim`, `vu_fold-r5` |
+| Bank read to resampler input register | 4 cycles, equal in all partitions | 4 cycles in each of the four (netlist probe) | `make window-probe` on the netlists of `vu_fold-r5` and `oronsay_vu-r3` |
+| Partition setup and hold | 0 ps at every corner | setup +0.35 ps (func SS), hold +0.7 ps (FF) | `vu_fold-r5`, `5441eee` |
+| Top setup and hold | 0 ps at every corner | setup +35.4 ps, hold -25.2 ps at FF (122 endpoints) | `oronsay_vu-r3`, `2ca2e60` |
+| Flat timing, both levels | 0 ps | setup +4.0 ps at SS, hold -25.2 ps at FF | `make flat-timing`, `vu_fold-r5` with `oronsay_vu-r3` |
+| Clock skew, all core-clock sinks of both levels | 100 ps | see `doc/figures.rst` (partition 46.7 ps alone, top 132 ps alone) | `make clock-figures`, sign-off of `vu_fold-r5` and `oronsay_vu-r3` |
+| Insertion delay | 600 ps | top registers 458 to 568 ps at SS (flow estimate) | `oronsay_vu-r3` clock tree |
+| Partition clock-port latency | stated 275 / 205 / 164 ps (SS / TT / FF), met within 20 ps | 250.4 / 186.6 / 150.0 ps with an ideal edge: SS misses by 24.6 ps | `vu_fold-r5` |
+| Hold buffers | 8 % of cell area (partition), 10 % (top) | see `doc/figures.rst` | `make layout-figures` |
+| SLVT share of cells | 28 % | see `doc/figures.rst` | `make layout-figures` |
+| Static IR drop | 1.0 % partition, 2.0 % top | partition 2.89 % VDD, 3.34 % VSS; top 1.27 % | sign-off `ir`, `vu_fold-r5`, `oronsay_vu-r3` |
+| Partition size | about 30,000 cells | 61,068 cells at synthesis, TAPS = 2 | `vu_fold-r5` |
+| Partition outline at 54 % | about 1.3 : 1 | 118.368 x 153.360 um die (1.30 : 1), 55.5 % utilisation (sign-off) | `vu_fold-r5` |
+| Top outline | about 1.6 : 1 | 531.792 x 335.880 um (1.58 : 1) | `oronsay_vu-r3` |
 
 The partition is about twice the planned size at the smallest resampler
 (two taps). The split 8 x 8 partial products of the FFT's complex
-multipliers (about 10,000 cells each) and of the resampler (16,600 cells)
-account for most of it. The specification's size table records the figure.
+multipliers and of the resampler account for most of it.
 
-Open items:
+### RTL freeze
 
-- clock trees, routing, GDS, the partition's views and the full sign-off
-  of both levels, with flat timing, skew, insertion, clock-port latency,
-  hold buffers and combined drop
-- a scan shift simulation through every chain, a four-state simulation
-  after reset and a netlist probe of the window latency
-- the remaining worst paths: the fan-out of the second FFT multiplier's
-  twiddle register (-22.9 ps) and the skid buffer's round trip to the cube
-  writer (-12.3 ps)
-- the top's global placement stopped at an overflow of 0.118 against 0.1
-- mutant survivors in the scorer, which need a case with near-equal scores
-  of two folds (`runs/function-r1.rst`)
-- the top flow redoes its stages on file dates, the partition flow on
-  content
+The RTL is frozen at commit `0f7f131`, the last change to `rtl/` and
+`models/`, which every run of this table was built from. From here on an
+RTL change needs a reason from a report, a review or a failing test. One
+such reason stands: the top's gate-level simulation from random starts
+fails an assertion of `vu_spectrum_buffer` before the partitions' reset has
+reached them (`oronsay_vu-r3`).
+
+### Open items
+
+- the partition's static drop at its FFT register files (2.89 % and
+  3.34 % against 1 %), which needs a supply mesh over them
+- the stated clock-port latency at SS (24.6 ps over the 20 ps allowed)
+- at the top: hold at FF on the distribution registers' scan inputs and
+  E1 to E2 (flat -12.6 ps), clock slew at TT (118.6 ps against 60 ps),
+  port-register skew, the skew over both levels, the input share of the
+  partition budget that the channel takes (up to 90 ps over 333.3 ps),
+  gate-level simulation, and a second routed top with the scan-enable and
+  hold-margin fixes (`oronsay_vu-r4`)
+- the flat timing script finds no path out of the partitions in mode
+  shift, because OpenSTA passes no rising edge through a clock gate whose
+  test enable is held at 1; sign-off times those registers
 
 ## Tools
 
@@ -79,7 +95,11 @@ in SIGNOFF PASS at every level counts as signed off.
 | `make ci` | the test command: the model's checks, `signoff --only lock,design,bench,coverage,mutants` at both levels, `vu_fold` and then the top through global placement with the floorplan and scan check, and `signoff --early` on both placed levels |
 | `make model` | regenerates the resampler and twiddle tables and the test vectors (committed) |
 | `make vu_fold-place` | `vu_fold` from RTL through global placement, with its report and picture |
-| `make oronsay_vu` | the top's partition views, synthesis, floorplan, placement, timing and drop estimate |
+| `make vu_fold-eco` | `vu_fold` on to its clock tree, routing, GDS and the threshold-voltage ECO |
+| `make oronsay_vu` | the top's partition views, synthesis, floorplan, placement, clock tree, routing, assembled GDS, picture and drop estimate |
+| `make signoff` | both levels, then `signoff run` on each |
+| `make flat-timing clock-figures layout-figures ir-combined` | the project's own figures across both levels (`doc/figures.rst`) |
+| `make scan-sim xstate-sim window-probe` | the netlist simulations (`doc/netsim.rst`) |
 
 `build/` is where every run writes. It is not committed.
 
@@ -95,6 +115,8 @@ in SIGNOFF PASS at every level counts as signed off.
 | `constraints/` | SDC for each level and mode |
 | `flow/` | flow settings and Tcl stages, per level |
 | `scripts/` | scan stitching and the floorplan check |
+| `figures/` | flat timing, clock, layout and drop figures |
+| `sim/` | scan shift, four-state and window-latency simulations of the netlists |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `designs/` | design files for the sign-off command |
 | `doc/` | specification, interface manual, design review |
