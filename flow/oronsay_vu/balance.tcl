@@ -7,9 +7,11 @@ set stated_latency 275e-12
 set e2_offset 20e-12
 # half a delay buffer's step at the slow corner
 set tolerance 12e-12
-# The first buffer of a wait chain drives the whole top tree and costs 75 ps,
-# so the top waits only for partitions later than this.
-set late_tolerance 25e-12
+# The first buffer of a wait chain drives the roots of every top tree and
+# costs 75 ps, unevenly (the top's spread grew from 107 to 165 ps). The top
+# waits only for partitions later than the tree imbalance that the clocking
+# plan allows.
+set late_tolerance 60e-12
 set corner slow
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]

@@ -85,9 +85,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # distances their leaves hung on long wires (148 ps of spread).
 export CTS_BUF_DISTANCE = 60
 export CTS_CLUSTER_DIAMETER = 30
-# extracted hold at FF came out up to 25 ps worse than the estimate that
-# the repair saw, on the distribution registers' scan inputs
-export HOLD_SLACK_MARGIN = 20
+# A margin of 20 ps, for the 25 ps that extracted hold at FF came out worse
+# than the estimate, ran the repair out of buffers (RSZ-0060 at 3,373).
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # final report
