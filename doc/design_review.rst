@@ -28,9 +28,10 @@ First review
      - One offset only: E2 clocked 20 ps late at SS, counted inside the
        budget. Capture registers sit at the mean. Partition input hold
        budgets assume no offset.
-     - Skew, insertion and partition-latency scripts on flat timing at SS
-       and FF, flat hold on E1 to E2 and E2 to E3. Not run yet (needs the
-       routed levels).
+     - ``make flat-timing`` and ``make clock-figures`` on ``vu_fold-r5``
+       with ``oronsay_vu-r3``: E2 to E3 hold +103.6 ps (SS) and +16.3 ps
+       (FF); E1 to E2 hold +3.2 ps (SS) and -12.6 ps (FF), a miss; skew
+       over both levels 283.5 ps, a miss; E2 offset -13.5 to +45.4 ps.
    * - DR-2
      - Truncating abs(X)^2 to its top bits scored every target below about
        64 LSB as zero, so the tie rule sent weak targets east as fold 0.
@@ -89,16 +90,18 @@ First review
      - serious
      - Bump map derived from a drop estimate, about 35 um apart on each
        rail and 27 um over the banks, given to sign-off as power sources.
-     - Drop estimate of the placed top, 1.47 % on VDD and 1.81 % on VSS
-       (``oronsay_vu-r2``). Sign-off ``ir`` at both levels and the
-       combined-drop script not run yet (need the routed levels).
+     - Sign-off ``ir``: top 1.27 % (``oronsay_vu-r3``), partition 2.89 %
+       on VDD and 3.34 % on VSS (``vu_fold-r5``), a miss; ``make
+       ir-combined``: 3.62 to 3.69 % on VDD and 4.51 to 4.61 % on VSS
+       against 3 %, a miss that the partition's own drop causes.
    * - DR-10
      - Output pins in the southern 40 um of the partition's east edge ran
        under the spectrum macros' halo.
      - minor
      - Outputs in the southern 35 um.
      - The floorplan check in CI (pin sides and keep-outs), passing on
-       ``vu_fold-r3``.
+       the placement of ``vu_fold-r5``, whose routed layout passes sign-off's
+       placement, routing and drc checks.
    * - DR-11
      - The spectrum readout delay was bounded at 17 cycles, while the
        real bound is 23.
