@@ -103,3 +103,12 @@ macros.
      - 0
      - not run
      - 2,122
+   * - ``oronsay_vu-r4``
+     - ``45ac0fd``, ``vu_fold-r5`` views
+     - assembled GDS, sign-off without drc (FAIL)
+     - see record
+     - not read
+     - -13.6
+     - 0
+     - not run
+     - see record

@@ -19,9 +19,9 @@ layout): resampler (green), FFT (yellow) with its delay-line register files
 on the north edge, scorer (cyan) and the spectrum buffer's two register
 files on the east edge (magenta).
 
-![oronsay_vu routed](runs/images/oronsay_vu_route_r3.png)
+![oronsay_vu routed](runs/images/oronsay_vu_route_r4.png)
 
-The top routed (run `oronsay_vu-r3`): the four partitions along the north
+The top routed (run `oronsay_vu-r4`): the four partitions along the north
 edge, the strip below them with the cube banks at its centre.
 
 ## Status
@@ -30,7 +30,7 @@ The design is **not signed off**. Both levels are routed to GDS, and the
 top's GDS holds the routed partition. `signoff run signoff/vu_fold.toml`
 ends in SIGNOFF FAIL on the static drop alone (`vu_fold-r5`); the top's
 sign-off, run with drc left out while other checks fail, ends in SIGNOFF
-FAIL on eight checks (`oronsay_vu-r3`). `signoff/pending` lists every miss
+FAIL on seven checks (`oronsay_vu-r4`). `signoff/pending` lists every miss
 with its figure. The RTL is frozen (below).
 
 | Target | Limit | Measured | Run, commit |
@@ -40,17 +40,17 @@ with its figure. The RTL is frozen (below).
 | Last window read to first east word | 200 cycles | 179 cycles, worst of 12 runs, on the RTL and with the partition's netlists | sign-off `bench` and `gatesim`, `vu_fold-r5` |
 | Bank read to resampler input register | 4 cycles, equal in all partitions | 4 cycles in each of the four (netlist probe) | `make window-probe` on the netlists of `vu_fold-r5` and `oronsay_vu-r3` |
 | Partition setup and hold | 0 ps at every corner | setup +0.35 ps (func SS), hold +0.7 ps (FF) | `vu_fold-r5`, `5441eee` |
-| Top setup and hold | 0 ps at every corner | setup +35.4 ps, hold -25.2 ps at FF (122 endpoints) | `oronsay_vu-r3`, `2ca2e60` |
-| Flat timing, both levels | 0 ps | setup +4.0 ps at SS, hold -25.2 ps at FF | `make flat-timing`, `vu_fold-r5` with `oronsay_vu-r3` |
-| Clock skew, all core-clock sinks of both levels | 100 ps | see `doc/figures.rst` (partition 46.7 ps alone, top 132 ps alone) | `make clock-figures`, sign-off of `vu_fold-r5` and `oronsay_vu-r3` |
-| Insertion delay | 600 ps | top registers 458 to 568 ps at SS (flow estimate) | `oronsay_vu-r3` clock tree |
+| Top setup and hold | 0 ps at every corner | setup +47.7 ps, hold -13.6 ps at FF (35 endpoints) | `oronsay_vu-r4`, `45ac0fd` |
+| Flat timing, both levels | 0 ps | setup +4.0 ps at SS, hold -25.2 ps at FF | `make flat-timing`, `vu_fold-r5` with `oronsay_vu-r3` (not yet run on `oronsay_vu-r4`) |
+| Clock skew, all core-clock sinks of both levels | 100 ps | 283.5 ps at SS; partition alone 46.7 ps, top alone 151.8 ps | `make clock-figures` on `vu_fold-r5` with `oronsay_vu-r3`; sign-off of `vu_fold-r5`, `oronsay_vu-r4` |
+| Insertion delay | 600 ps | 267.6 to 607.7 ps at SS over all sinks | `make clock-figures` on `vu_fold-r5` with `oronsay_vu-r3` |
 | Partition clock-port latency | stated 275 / 205 / 164 ps (SS / TT / FF), met within 20 ps | 250.4 / 186.6 / 150.0 ps with an ideal edge: SS misses by 24.6 ps | `vu_fold-r5` |
-| Hold buffers | 8 % of cell area (partition), 10 % (top) | see `doc/figures.rst` | `make layout-figures` |
-| SLVT share of cells | 28 % | see `doc/figures.rst` | `make layout-figures` |
-| Static IR drop | 1.0 % partition, 2.0 % top | partition 2.89 % VDD, 3.34 % VSS; top 1.27 % | sign-off `ir`, `vu_fold-r5`, `oronsay_vu-r3` |
+| Hold buffers | 8 % of cell area (partition), 10 % (top) | 1.82 % (partition), 7.43 % (top) | `make layout-figures` on `vu_fold-r5` and `oronsay_vu-r3` |
+| SLVT share of cells | 28 % | 21.3 % (partition), 10.5 % (top) | `make layout-figures` on `vu_fold-r5` and `oronsay_vu-r3` |
+| Static IR drop | 1.0 % partition, 2.0 % top | partition 2.89 % VDD, 3.34 % VSS; top 1.64 % | sign-off `ir`, `vu_fold-r5`, `oronsay_vu-r4` |
 | Partition size | about 30,000 cells | 61,068 cells at synthesis, TAPS = 2 | `vu_fold-r5` |
 | Partition outline at 54 % | about 1.3 : 1 | 118.368 x 153.360 um die (1.30 : 1), 55.5 % utilisation (sign-off) | `vu_fold-r5` |
-| Top outline | about 1.6 : 1 | 531.792 x 335.880 um (1.58 : 1) | `oronsay_vu-r3` |
+| Top outline | about 1.6 : 1 | 531.792 x 335.880 um (1.58 : 1) | `oronsay_vu-r4` |
 
 The partition is about twice the planned size at the smallest resampler
 (two taps). The split 8 x 8 partial products of the FFT's complex
@@ -63,19 +63,21 @@ The RTL is frozen at commit `0f7f131`, the last change to `rtl/` and
 RTL change needs a reason from a report, a review or a failing test. One
 such reason stands: the top's gate-level simulation from random starts
 fails an assertion of `vu_spectrum_buffer` before the partitions' reset has
-reached them (`oronsay_vu-r3`).
+reached them (`oronsay_vu-r3`, `oronsay_vu-r4`).
 
 ### Open items
 
 - the partition's static drop at its FFT register files (2.89 % and
   3.34 % against 1 %), which needs a supply mesh over them
 - the stated clock-port latency at SS (24.6 ps over the 20 ps allowed)
-- at the top: hold at FF on the distribution registers' scan inputs and
-  E1 to E2 (flat -12.6 ps), clock slew at TT (118.6 ps against 60 ps),
-  port-register skew, the skew over both levels, the input share of the
-  partition budget that the channel takes (up to 90 ps over 333.3 ps),
-  gate-level simulation, and a second routed top with the scan-enable and
-  hold-margin fixes (`oronsay_vu-r4`)
+- at the top: hold at FF on the window path and the distribution
+  registers' scan inputs (-13.6 ps), clock slew at TT (132.5 ps against
+  60 ps), port-register skew (63.9 ps against 41.7 ps), the skew over both
+  levels, the input share of the partition budget that the channel takes
+  (up to 90 ps over 333.3 ps), `scan_en` without a buffer tree (88 ns of
+  slew), gate-level simulation, and the partitions' scan inputs in equiv
+  and rtl
+- the top's drc has not been run: it is left out while other checks fail
 - the flat timing script finds no path out of the partitions in mode
   shift, because OpenSTA passes no rising edge through a clock gate whose
   test enable is held at 1; sign-off times those registers
