@@ -320,3 +320,15 @@ Not covered
 - The window probe measures tap 0 with walk 0, for one window and lane 3
   only. The other lanes, the tap-select multiplexer at other selects and
   ``win_valid``, ``win_chirp`` and ``win_walk`` are not measured.
+
+Routed netlists
+---------------
+
+``make scan-sim`` was run on the sign-off netlists of the routed
+``vu_fold-r5`` and ``oronsay_vu-r4`` (9 minutes 41 seconds): all nine
+chains shift with the lengths and polarities of the chain reports, 3,178
+to 3,183 flops for chains 0 to 7 (711 in each partition) and 89 for the
+ring chain. ``make xstate-sim`` and ``make window-probe`` were run on the
+sign-off netlists of ``vu_fold-r5`` and ``oronsay_vu-r3``: every control
+output and all 55 clock-gate enables are known after reset, and the window
+latency is 4 cycles in all four partitions.

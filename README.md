@@ -38,6 +38,7 @@ with its figure. The RTL is frozen (below).
 | RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `vu_fold-r5`, `5441eee` |
 | Throughput | 128 cycles a bin | 128 cycles a bin | bench `test=workload` in sign-off, `vu_fold-r5` |
 | Last window read to first east word | 200 cycles | 179 cycles, worst of 12 runs, on the RTL and with the partition's netlists | sign-off `bench` and `gatesim`, `vu_fold-r5` |
+| Scan shift through every chain of the top, partitions' netlists included | every chain, its length and polarity | 9 chains pass (3,178 to 3,183 flops, ring chain 89) | `make scan-sim` on the sign-off netlists of `vu_fold-r5` and `oronsay_vu-r4` |
 | Bank read to resampler input register | 4 cycles, equal in all partitions | 4 cycles in each of the four (netlist probe) | `make window-probe` on the netlists of `vu_fold-r5` and `oronsay_vu-r3` |
 | Partition setup and hold | 0 ps at every corner | setup +0.35 ps (func SS), hold +0.7 ps (FF) | `vu_fold-r5`, `5441eee` |
 | Top setup and hold | 0 ps at every corner | setup +47.7 ps, hold -13.6 ps at FF (35 endpoints) | `oronsay_vu-r4`, `45ac0fd` |
