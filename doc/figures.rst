@@ -273,6 +273,13 @@ The combined drop fails on both rails of every partition: 3.62 to 3.69 %
 on VDD and 4.51 to 4.61 % on VSS against 3 %, nearly all of it the
 partition's own drop (2.89 % and 3.34 %).
 
+With the routed top of ``oronsay_vu-r4`` in place of ``oronsay_vu-r3``,
+flat timing gives setup +4.0 ps and hold -7.0 ps at SS, setup +253.6 ps
+and hold -13.6 ps at FF in mode func, and hold +4.1 ps at FF in mode shift.
+E1 to E2 hold is -7.0 ps at SS and -11.8 ps at FF (a miss), E2 to E3 hold
++4.1 ps at FF, and the window arrives up to 429 ps after the mean at the
+partitions' inputs against the 333.3 ps budget.
+
 Development figures
 -------------------
 

@@ -42,7 +42,7 @@ with its figure. The RTL is frozen (below).
 | Bank read to resampler input register | 4 cycles, equal in all partitions | 4 cycles in each of the four (netlist probe) | `make window-probe` on the netlists of `vu_fold-r5` and `oronsay_vu-r3` |
 | Partition setup and hold | 0 ps at every corner | setup +0.35 ps (func SS), hold +0.7 ps (FF) | `vu_fold-r5`, `5441eee` |
 | Top setup and hold | 0 ps at every corner | setup +47.7 ps, hold -13.6 ps at FF (35 endpoints) | `oronsay_vu-r4`, `45ac0fd` |
-| Flat timing, both levels | 0 ps | setup +4.0 ps at SS, hold -25.2 ps at FF | `make flat-timing`, `vu_fold-r5` with `oronsay_vu-r3` (not yet run on `oronsay_vu-r4`) |
+| Flat timing, both levels | 0 ps | setup +4.0 ps at SS, hold -7.0 ps at SS and -13.6 ps at FF; E1 to E2 hold -11.8 ps at FF | `make flat-timing`, `vu_fold-r5` with `oronsay_vu-r4` |
 | Clock skew, all core-clock sinks of both levels | 100 ps | 283.5 ps at SS; partition alone 46.7 ps, top alone 151.8 ps | `make clock-figures` on `vu_fold-r5` with `oronsay_vu-r3`; sign-off of `vu_fold-r5`, `oronsay_vu-r4` |
 | Insertion delay | 600 ps | 267.6 to 607.7 ps at SS over all sinks | `make clock-figures` on `vu_fold-r5` with `oronsay_vu-r3` |
 | Partition clock-port latency | stated 275 / 205 / 164 ps (SS / TT / FF), met within 20 ps | 250.4 / 186.6 / 150.0 ps with an ideal edge: SS misses by 24.6 ps | `vu_fold-r5` |
