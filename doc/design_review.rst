@@ -29,9 +29,9 @@ First review
        budget. Capture registers sit at the mean. Partition input hold
        budgets assume no offset.
      - ``make flat-timing`` and ``make clock-figures`` on ``vu_fold-r5``
-       with ``oronsay_vu-r3``: E2 to E3 hold +103.6 ps (SS) and +16.3 ps
-       (FF); E1 to E2 hold +3.2 ps (SS) and -12.6 ps (FF), a miss; skew
-       over both levels 283.5 ps, a miss; E2 offset -13.5 to +45.4 ps.
+       with ``oronsay_vu-r4``: E2 to E3 hold +81.7 ps (SS) and +4.1 ps
+       (FF); E1 to E2 hold -7.0 ps (SS) and -11.8 ps (FF), a miss; skew
+       over both levels 275.5 ps, a miss; E2 offset -1.6 to +33.0 ps.
    * - DR-2
      - Truncating abs(X)^2 to its top bits scored every target below about
        64 LSB as zero, so the tie rule sent weak targets east as fold 0.

@@ -280,6 +280,12 @@ E1 to E2 hold is -7.0 ps at SS and -11.8 ps at FF (a miss), E2 to E3 hold
 +4.1 ps at FF, and the window arrives up to 429 ps after the mean at the
 partitions' inputs against the 333.3 ps budget.
 
+The clock and layout figures on the same pair: skew 275.5 ps and insertion
+253.2 to 585.0 ps over all sinks at SS, clock-port latency 251.5 ps (SS),
+E2 offset -1.6, +33.0, -1.4 and +16.5 ps in u_fold0 to u_fold3, hold
+buffers 7.49 % and SLVT 10.41 % of the top's cells. The combined drop is
+unchanged in the partition's share and fails as above.
+
 Development figures
 -------------------
 

@@ -43,11 +43,11 @@ with its figure. The RTL is frozen (below).
 | Partition setup and hold | 0 ps at every corner | setup +0.35 ps (func SS), hold +0.7 ps (FF) | `vu_fold-r5`, `5441eee` |
 | Top setup and hold | 0 ps at every corner | setup +47.7 ps, hold -13.6 ps at FF (35 endpoints) | `oronsay_vu-r4`, `45ac0fd` |
 | Flat timing, both levels | 0 ps | setup +4.0 ps at SS, hold -7.0 ps at SS and -13.6 ps at FF; E1 to E2 hold -11.8 ps at FF | `make flat-timing`, `vu_fold-r5` with `oronsay_vu-r4` |
-| Clock skew, all core-clock sinks of both levels | 100 ps | 283.5 ps at SS; partition alone 46.7 ps, top alone 151.8 ps | `make clock-figures` on `vu_fold-r5` with `oronsay_vu-r3`; sign-off of `vu_fold-r5`, `oronsay_vu-r4` |
-| Insertion delay | 600 ps | 267.6 to 607.7 ps at SS over all sinks | `make clock-figures` on `vu_fold-r5` with `oronsay_vu-r3` |
+| Clock skew, all core-clock sinks of both levels | 100 ps | 275.5 ps at SS; partition alone 46.7 ps, top alone 151.8 ps | `make clock-figures` on `vu_fold-r5` with `oronsay_vu-r4`; sign-off of both |
+| Insertion delay | 600 ps | 253.2 to 585.0 ps at SS over all sinks | `make clock-figures` on `vu_fold-r5` with `oronsay_vu-r4` |
 | Partition clock-port latency | stated 275 / 205 / 164 ps (SS / TT / FF), met within 20 ps | 250.4 / 186.6 / 150.0 ps with an ideal edge: SS misses by 24.6 ps | `vu_fold-r5` |
-| Hold buffers | 8 % of cell area (partition), 10 % (top) | 1.82 % (partition), 7.43 % (top) | `make layout-figures` on `vu_fold-r5` and `oronsay_vu-r3` |
-| SLVT share of cells | 28 % | 21.3 % (partition), 10.5 % (top) | `make layout-figures` on `vu_fold-r5` and `oronsay_vu-r3` |
+| Hold buffers | 8 % of cell area (partition), 10 % (top) | 1.82 % (partition), 7.49 % (top) | `make layout-figures` on `vu_fold-r5` and `oronsay_vu-r4` |
+| SLVT share of cells | 28 % | 21.3 % (partition), 10.4 % (top) | `make layout-figures` on `vu_fold-r5` and `oronsay_vu-r4` |
 | Static IR drop | 1.0 % partition, 2.0 % top | partition 2.89 % VDD, 3.34 % VSS; top 1.64 % | sign-off `ir`, `vu_fold-r5`, `oronsay_vu-r4` |
 | Partition size | about 30,000 cells | 61,068 cells at synthesis, TAPS = 2 | `vu_fold-r5` |
 | Partition outline at 54 % | about 1.3 : 1 | 118.368 x 153.360 um die (1.30 : 1), 55.5 % utilisation (sign-off) | `vu_fold-r5` |
