@@ -132,12 +132,30 @@ module vu_spectrum_buffer #(
 
   assign busy = waiting | reading | data_pending | out_valid;
 
+  // The assertions judge only what follows a reset: before the first reset
+  // has acted, a simulation that starts from random state holds no history.
+  // reset_seen is set by the first edge with rst_n low; history counts the
+  // edges since the last one, up to READ_DELAY, so that $past below looks
+  // back to cycles after the reset only. Neither drives logic: synthesis
+  // removes both.
+  logic       reset_seen = 1'b0;
+  logic [4:0] history = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      history <= '0;
+    end else if (history != 5'(READ_DELAY)) begin
+      history <= history + 5'd1;
+    end
+  end
+
   // the first read follows the last write by exactly READ_DELAY cycles, below 24
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || (history != 5'(READ_DELAY)))
     (READ_DELAY < 24) && (start == $past(frame_done, READ_DELAY - 1)));
 
   // a word of the bin being read is overwritten only once it has been read
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(in_valid && reading && (write_bank == read_bank)) || (in_bin <= read_address));
 
 endmodule

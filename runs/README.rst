@@ -112,3 +112,12 @@ macros.
      - 0
      - not run
      - see record
+   * - ``vu_fold-r6``
+     - see record, ``vu_fold-r6``
+     - GDS after ECO, full sign-off (PASS)
+     - +4.1
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 8,460

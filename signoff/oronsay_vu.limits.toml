@@ -64,5 +64,10 @@ figure = "bench_cycles_per_bin"
 max = 128
 
 [[goal]]
-figure = "bench_max_output_latency_cycles"
+figure = "bench_output_latency_cycles"
 max = 200
+
+[[goal]]
+figure = "die_area_um2"
+min = 176830
+max = 180400

@@ -105,6 +105,11 @@ dict for {inst_name pins} $macros {
 puts "post_cts: $hung register file clock pins on buffers of their own"
 global_connect
 
+# the top balances its tree before the repair
+if {[info exists ::vu_hang_only] && $::vu_hang_only} {
+  return
+}
+
 # the tree is built: the SDC's port budgets now count from the mean arrival
 set ::clock_tree_built 1
 source $::env(VU_SDC_FILE)

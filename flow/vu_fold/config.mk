@@ -115,8 +115,15 @@ export POST_CTS_TCL = $(FOLD_ROOT_DIR)/flow/common/post_cts.tcl
 # has been read again with the tree counted as built
 export SKIP_CTS_REPAIR_TIMING = 1
 export VU_SDC_FILE = $(FOLD_ROOT_DIR)/constraints/vu_fold_func.sdc
-# LVT clock buffers
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# SLVT clock buffers up to BUFx16f. On vu_fold-r5's placement, straight
+# after the tree (placement parasitics, SS): the platform's LVT BUFx4 to
+# BUFx12 gave a mean register arrival of 335.5 ps and 45.0 ps of skew, the
+# same sizes in SLVT 296.9 and 35.9 ps, and SLVT up to BUFx16f 284.5 and
+# 22.6 ps with half the tree's buffers (693 against 1,366), because the
+# large leaves need fewer delay buffers to balance the clock gates' branches.
+# CTS_ARGS replaces the flow's own arguments, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # hold margin for the 4 to 6 ps that flat timing reads worse than the block
 # alone (ps, the library's unit)
 export HOLD_SLACK_MARGIN = 10
