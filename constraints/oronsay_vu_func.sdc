@@ -5,8 +5,14 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode: scan off, so scan_out is held low and the reset synchronisers are in the path
-set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
+# Sign-off holds scan_en low in this mode. The flow leaves it free, so that
+# the shift paths are timed at this period and get their hold repair, and so
+# that the placement repair buffers the scan_en net, which it leaves alone
+# while the net is constant.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # derates
 set_timing_derate -early -cell_delay 0.95

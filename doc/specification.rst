@@ -210,6 +210,12 @@ The window path is four cycles long in every partition.
 ``win_valid``, ``win_chirp`` and ``win_walk`` travel with the data through
 the same registers.
 
+E2 is clocked with the registers of the partition that it feeds, with no
+offset of its own: the top delays the root of each mouth's tree until its
+registers meet the partition's mean clock arrival (section Clock trees).
+E1 to E2 runs inside the top, and E2 to E3 crosses into the partition,
+whose input hold budget counts from that mean.
+
 Resampler
 ---------
 
@@ -571,48 +577,55 @@ Clock-port latency
 ~~~~~~~~~~~~~~~~~~
 
 The top builds its tree to the partitions' clock pins and counts on the
-latency below, from the ``clk`` pin to the mean clock arrival at the
-partition's registers and register-file clock pins. It is taken with an
-ideal edge at the pin, because the top drives the pin from a clock buffer
-and not from the port's ``BUFx4``. The routed partition must come within
-20 ps of it at every corner.
+latency below, from the ``clk`` pin to the mean clock arrival over the
+partition's registers and register-file clock pins. It is taken from the
+routed partition with the transition that the top's trunk delivers at the
+pin, 17 ps (a BUFx16f 3 um away, at SS), and not from the port's
+``BUFx4``. The routed partition must come within 20 ps of it at every
+corner in flat timing.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Stated latency
-     - Spread of the registers
+     - Spread of the sinks
    * - SS
-     - 275 ps
-     - 263 to 305 ps
+     - 213 ps
+     - 200 to 246 ps
    * - TT
-     - 205 ps
-     - 194 to 231 ps
+     - 167 ps
+     - 155 to 193 ps
    * - FF
-     - 164 ps
-     - 154 to 189 ps
+     - 143 ps
+     - 132 to 170 ps
 
-The figures are those of the partition's clock tree with placement
-parasitics and clock wires at M5's resistance. The tree has nine levels
-from the pin, the clock gate among them, so 200 ps is met at TT but not at
-SS. The register files' clock pins lie within the registers' spread
-(288 to 307 ps at SS), since each has a clock buffer of its own.
+The figures come from vu_fold-r6 (routed, after its ECO, with the flow's
+extracted parasitics; ``flow/vu_fold/latency.tcl`` at each corner), before
+the top's tree of oronsay_vu-r5 was built. The partition's tree uses SLVT
+buffers up to BUFx16f, which took the mean arrival at placement from 335 to
+285 ps at SS and halved its buffer count.
 
 Partition inputs
 ~~~~~~~~~~~~~~~~
 
-The outside share of an input holds the late clock offset of E2 (20 ps at
-SS), its clock-to-output delay (64 ps for the LVT scan flop into 2 fF at SS,
-as placed in the partition) and the wire from the channel mouth to the pin
-with at most one repeater (about 50 ps). That is about 135 ps against the
-333.3 ps given, which leaves the top about 200 ps for its routing. The inside share,
+The outside share of an input holds E2's clock offset from the mean (0,
+within 20 ps), its clock-to-output delay (64 ps for the LVT scan flop into
+2 fF at SS) and the wire from the channel mouth to the pin with at most one
+repeater (about 50 ps). That is about 135 ps against the 333.3 ps given,
+which leaves the top about 200 ps for its routing. The top holds every net
+to a transition of 120 ps, so that no channel wire hangs on a weak cell: in
+oronsay_vu-r4 a window bit left E2's QN through an INVx1 and reached its
+pin 315 ps after E2's clock at 215 ps of slew, and the late E2 clock (up
+to 100 ps after the partition's mean) took the arrival to 429 ps. The inside share,
 833.3 - 333.3 - 25 = 475 ps, covers the input buffer, the wire to E3 and its
 setup time (about 100 ps).
 
-``-min`` is 0. It takes no credit for the E2 offset, for its clock-to-output
-delay or for the wire, so the top only has to launch no earlier than the mean
-clock arrival, and the partition repairs hold against a zero outside delay.
+``-min`` is 0. It takes no credit for E2's clock-to-output delay or for the
+wire, so the top only has to launch no earlier than the mean clock arrival,
+and the partition repairs hold against a zero outside delay. An E2 clocked
+up to 20 ps early still meets it, since its clock-to-output delay at FF is
+above 30 ps.
 
 ``cfg_fold`` is tied per instance at the top and never changes, but it is
 constrained like the window inputs rather than excused. The port register
@@ -644,6 +657,77 @@ The flow times the functional mode with ``scan_en`` free, so that shift
 paths are timed at 833.3 ps and get their hold repair. Sign-off's ``func``
 mode holds ``scan_en`` at 0 by case analysis (the SDC does this only when
 ``SIGNOFF_MODE`` is set), and its ``shift`` mode holds it at 1 at 10 ns.
+
+Clock trees
+-----------
+
+Both levels are clocked from one tree whose targets are counted over every
+core-clock flip-flop and register-file clock pin of both levels, at SS, TT
+and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - skew over both levels
+     - at most 100 ps at every corner
+   * - insertion delay from the ``clk`` port
+     - at most 600 ps
+   * - clock transition at TT
+     - at most 60 ps
+   * - the four partitions' mean arrivals
+     - within 10 ps of each other
+   * - port registers against the mean
+     - within 41.7 ps (sign-off's 5 % of the period)
+   * - E2 against its partition's mean
+     - 0, within 20 ps
+
+The partition's tree is built by the tree builder from the ``clk`` pin
+with SLVT buffers up to BUFx16f and clock wires at M5's resistance. Each
+register-file clock pin has a BUFx12f of its own, fed from the net above the
+nearest leaf of the register tree, so that the register files arrive with
+the registers. Its skew is about 45 ps at SS, most of it between the
+clock-gated branches and the ungated port registers.
+
+The top's plan follows the data flow. The ``clk`` pin at the middle of the
+south edge feeds a root buffer at the foot of the logic band, and the root
+drives two trunks of BUFx16f buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk
+     - Taps
+     - Loads
+   * - partition trunk
+     - strip centre, midway between ``u_fold0`` and ``u_fold1`` and
+       between ``u_fold2`` and ``u_fold3``, one under each clock pin
+     - the four partitions' ``clk`` pins, each 195 um of trunk from the
+       centre
+   * - group trunk, behind a delay chain
+     - strip centre, the same two midpoints, 12 um inside each end of the
+       core
+     - the roots of the top's sink groups
+
+The sink groups are found by query: the registers and clock gates on
+``clk`` in the fences of mouths 0 to 4, of the skid buffer (west port) and
+of the selector (east port), and the reader, writer, configuration core
+and reset control around the banks (centre, with the banks' clock pins).
+Each group has one root for its ungated registers and one for its clock
+gates, at the centre of its sinks, on the nearest tap. The tree builder
+makes every group's leaves and the trees behind the clock gates, and
+nothing above the roots.
+
+After the tree the partitions' pins are brought to the latest of them, and
+every root is delayed by SLVT BUFx4 buffers until its registers meet the
+partition pins' arrival plus the stated clock-port latency: first a chain
+common to all groups, ahead of the group trunk, then each root, then each
+clock gate below a gated root. A buffer adds about 23 ps at SS and 14 ps
+at FF, less than the trunk wire that it makes up for at FF, so each count
+is the one whose larger miss over SS and FF is smallest. The mouths' gated
+roots carry the distribution registers, which is how E2 meets its
+partition's mean.
 
 Size
 ----
@@ -683,8 +767,10 @@ delay-line macros stand against the middle of the north edge, all with
 their pin edges facing the logic. The window inputs occupy the southern
 40 um of the west edge, the outputs the southern 35 um of the east edge,
 and clock, reset and scan the middle of the south edge. Signals route on M2
-to M6. The supply grid has M1 and M2 rails, M5 and M6 straps, and M7 straps
-that are the partition's supply pins.
+to M6. The supply grid has M1 and M2 rails, M5 straps every 5.4 um, M6
+straps every 2.7 um and M7 straps every 5.4 um, which are the partition's
+supply pins, and a mesh of its own over each register file (section
+Power).
 
 The top holds the four partitions in one row along its north edge, R0,
 u_fold0 to u_fold3 from west to east, with channels and side margins of
@@ -710,6 +796,18 @@ current density and the square of the pitch: at 5 W/mm2 a pitch of at most
 rail lie on a 34.56 um lattice, and on a 25.92 um lattice over the banks,
 the two rails half a pitch apart. The integration notes give the bump map
 as a requirement on the SoC.
+
+The register files draw their current at the middle of their M4 supply
+bars, so the partition's grid is dense where they stand. With the
+platform's straps alone (M5 every 5.4 um, M6 every 5.4 um, M7 every
+10.8 um) the FFT's 32 x 46 register file dropped 2.89 % of VDD and 3.34 %
+of VSS in vu_fold-r5, all of it in the M5 strap and its vias above the
+bars. Over each register file, 0.312 um M5 straps every 0.54 um, VDD and
+VSS alternating, meet every bar five to seven times with five cuts each and
+reach M6. M6 every 2.7 um and M7 every 5.4 um then carry the current to the
+pins. On vu_fold-r5's placement, with sign-off's recipe, that gives 0.73 %
+on VDD and 0.49 % on VSS. M6 held 1.3 % of the partition's signal wiring in
+vu_fold-r5 and M7 none, so the straps take no routing that the block needs.
 
 Configuration ring
 ------------------
@@ -817,6 +915,14 @@ Every flip-flop is on a scan chain except the first stage of each data
 synchroniser and both stages of the two reset synchronisers, whose
 asynchronous clear has no scan flop in the kit. ``scan_mode`` bypasses the
 reset synchronisers, so those flops hold no state that a test needs, and it
-holds ``scan_out`` low when it is 0. A partition has eight chains, and the
-top threads each of its chains 0 to 7 through one chain of every partition
-and a segment of its own. Chain 8 holds the ring domain.
+holds ``scan_out`` low when it is 0. A partition has eight chains. The top's RTL connects
+chain k through the partitions, west to east (``scan_in[k]`` to
+``u_fold0``, each partition's ``scan_out[k]`` to the next one's
+``scan_in[k]``), so every partition pin keeps its RTL function, and the
+top's own flops are stitched after placement between ``u_fold3``'s
+``scan_out[k]`` and ``scan_out[k]``. Chain 8 holds the ring domain.
+
+The top's flow, like the partition's, times mode ``func`` with
+``scan_en`` free, so that its shift paths get hold repair and the
+placement's repair builds a buffer tree for ``scan_en``, which it leaves
+alone while the net is held constant.

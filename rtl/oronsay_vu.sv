@@ -238,7 +238,7 @@ module oronsay_vu (
     .clk             (clk),
     .rst_n           (fold_reset_n),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (scan_in[7:0]),
     .scan_out        (fold_scan_out[0]),
     .win_valid       (dist_valid[0]),
     .win_chirp       (dist_chirp[0]),
@@ -255,7 +255,7 @@ module oronsay_vu (
     .clk             (clk),
     .rst_n           (fold_reset_n),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (fold_scan_out[0]),
     .scan_out        (fold_scan_out[1]),
     .win_valid       (dist_valid[1]),
     .win_chirp       (dist_chirp[1]),
@@ -272,7 +272,7 @@ module oronsay_vu (
     .clk             (clk),
     .rst_n           (fold_reset_n),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (fold_scan_out[1]),
     .scan_out        (fold_scan_out[2]),
     .win_valid       (dist_valid[2]),
     .win_chirp       (dist_chirp[2]),
@@ -289,7 +289,7 @@ module oronsay_vu (
     .clk             (clk),
     .rst_n           (fold_reset_n),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (fold_scan_out[2]),
     .scan_out        (fold_scan_out[3]),
     .win_valid       (dist_valid[3]),
     .win_chirp       (dist_chirp[3]),
@@ -316,8 +316,12 @@ module oronsay_vu (
     .east_data   (east_data)
   );
 
-  // scan chains are stitched after placement
+  // Chains 0 to 7 pass through the partitions west to east: scan_in feeds
+  // u_fold0 and each partition's scan_out feeds the next one's scan_in.
+  // The top's own scan flops are stitched after placement, between
+  // u_fold3's scan_out and scan_out (chains 0 to 7), and between scan_in[8]
+  // and scan_out[8] (the ring_clk flops); until then scan_out is held low.
   assign scan_out = 9'd0;
-  assign unused_scan = ^{scan_in, fold_scan_out};
+  assign unused_scan = ^{scan_in[8], fold_scan_out[3]};
 
 endmodule

@@ -72,19 +72,21 @@ export PLACE_DENSITY ?= 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 
 # clock tree
-# clock wires at M5's resistance; cube-bank clock pins on buffers of their
-# own from the register tree. The partitions' clock pins stay on the tree
-# and are balanced to their stated latency by balance.tcl, which also puts
-# the E2 offset on the distribution registers.
+# Clock wires at M5's resistance, and cube-bank clock pins on buffers of
+# their own from the register tree, as in the partition. clock_plan.tcl
+# builds the trunks and the group roots ahead of the tree builder and
+# adds -clk_nets to CTS_ARGS; clock_balance.tcl delays the group roots to
+# the partitions' registers (pin arrival plus the stated clock-port
+# latency at SS, in the specification's Partition timing section).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export VU_SDC_FILE = $(ROOT_DIR)/constraints/oronsay_vu_func.sdc
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# The strip's ungated registers lie 530 um apart, and with the default
-# distances their leaves hung on long wires (148 ps of spread).
-export CTS_BUF_DISTANCE = 60
-export CTS_CLUSTER_DIAMETER = 30
+export VU_FOLD_LATENCY_SS_PS = 213
+export VU_FOLD_LATENCY_FF_PS = 143
+# the partition's clock buffers, with leaves of at most 30 um
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 30 \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # A margin of 20 ps, for the 25 ps that extracted hold at FF came out worse
 # than the estimate, ran the repair out of buffers (RSZ-0060 at 3,373).
 export HOLD_SLACK_MARGIN = 10

@@ -1,13 +1,16 @@
-# banks on the register tree and the SDC again, as in the partition, but with
-# the repair held back until the partitions are balanced: hold buffers placed
-# before then would serve skews that balancing changes
-rename repair_timing_helper vu_repair_timing_helper
-proc repair_timing_helper {args} {}
+# Banks onto the register tree as in the partition, then the balance of
+# clock_balance.tcl, and only then the constraints with the tree counted as
+# built and the repair: hold buffers placed before the balance would serve
+# skews that it changes, and the port budgets follow the balanced mean.
+set ::vu_hang_only 1
 source $::env(ROOT_DIR)/flow/common/post_cts.tcl
-rename repair_timing_helper {}
-rename vu_repair_timing_helper repair_timing_helper
+set ::vu_hang_only 0
 
-source $::env(TOP_FLOW_DIR)/balance.tcl
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+
+set ::clock_tree_built 1
+source $::env(VU_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

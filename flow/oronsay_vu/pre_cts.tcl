@@ -1,7 +1,7 @@
 # Cube banks and partitions both come off the tree. The banks go back on it
 # as in the partition. The partitions get a trunk of their own in
-# balance.tcl, because on the tree builder's macro tree they shared one leaf
-# (83 ps of slew at their pins) and waited for the top's registers.
+# clock_plan.tcl, because on the tree builder's macro tree they shared one
+# leaf (83 ps of slew at their pins) and waited for the top's registers.
 source $::env(ROOT_DIR)/flow/common/pre_cts.tcl
 
 set ::vu_fold_clock_pins {}
@@ -18,3 +18,4 @@ foreach entry $::vu_macro_clock_pins {
 set ::vu_macro_clock_pins $banks
 puts "pre_cts: [llength $banks] cube-bank and [llength $::vu_fold_clock_pins] partition clock pins off the tree"
 
+source $::env(TOP_FLOW_DIR)/clock_plan.tcl

@@ -23,7 +23,9 @@ TOP_FOLD_ODB := $(TOP_ROOT)/build/vu_fold/cts/4_cts.odb
 TOP_FOLD_SPEF :=
 TOP_FOLD_PROPAGATED := 1
 else
-TOP_FOLD_ODB := $(TOP_ROOT)/build/vu_fold/final/6_final.odb
+# the routed partition after its threshold-voltage ECO, whose wires are the
+# final database's, so the final SPEF serves it
+TOP_FOLD_ODB := $(TOP_ROOT)/build/vu_fold/eco/6_eco.odb
 TOP_FOLD_SPEF := $(TOP_ROOT)/build/vu_fold/final/6_final.spef
 TOP_FOLD_PROPAGATED := 1
 endif
@@ -139,7 +141,8 @@ oronsay_vu-place-run:
 oronsay_vu-cts: oronsay_vu-place
 	$(TOP_STAGE) oronsay_vu-cts $(TOP_BUILD)/stamps/cts \
 	  --input $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_ABSTRACT)/vu_fold_fast.lib \
-	    $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/balance.tcl \
+	    $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/clock_plan.tcl \
+	    $(TOP_FLOW)/clock_balance.tcl \
 	    $(TOP_ROOT)/flow/common/pre_cts.tcl $(TOP_ROOT)/flow/common/post_cts.tcl \
 	    $(TOP_ROOT)/constraints/oronsay_vu_func.sdc \
 	  --config "$(TOP_CONFIG):$(TOP_GROUPS),clock tree" --key "$(TOP_DONT_USE_LAYOUT)" "$(TOP_CORES)" \
