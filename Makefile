@@ -42,6 +42,14 @@ model-check:
 signoff: vu_fold-eco oronsay_vu
 	signoff run signoff/vu_fold.toml -j $(NUM_CORES)
 	signoff run signoff/oronsay_vu.toml -j $(NUM_CORES)
+	$(MAKE) --no-print-directory own-checks
+
+# the project's own scripts on the signed-off levels, and the hand-off views
+.PHONY: own-checks
+own-checks:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory hold-account flat-timing clock-figures layout-figures ir-combined
+	$(MAKE) --no-print-directory scan-sim xstate-sim window-probe
 
 # sign-off's function checks at both levels: design file, bench and mutants
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
@@ -270,3 +278,4 @@ ci-flow: vu_fold-place
 -include flow/oronsay_vu/rules.mk
 -include figures/rules.mk
 -include sim/rules.mk
+-include flow/views/rules.mk

@@ -56,9 +56,40 @@ Flat timing
 
 ``make flat-timing`` runs modes ``func`` and ``shift`` at SS and FF. Per
 mode and corner it gives setup and hold WNS and TNS, the number of
-unconstrained endpoints, and for each partition the worst setup and hold
-path through its input pins and through its output pins. Setup is judged
-at SS and hold at both corners.
+unconstrained endpoints and of unclocked registers, and for each partition
+the worst setup and hold path through its input pins and through its
+output pins. Setup is judged at SS and hold at both corners.
+
+The sessions read the kit's sequential Liberty in the same copy that
+sign-off reads, which ``make figures-liberty`` writes to
+``build/figures/liberty``. In the kit's files the falling arc of each
+``ICG`` clock gate from ``CLK`` to ``GCLK`` carries the condition
+``ENA + !ENA*SE``, while the gate's unconditional arc, the only one with a
+rising edge, carries none. When a constant makes a conditioned arc true,
+sta disables the unconditional arc between the same pins. With ``scan_en``
+held at 1 every gate then passes the falling edge alone, and the registers
+behind it lose their clock. The copy drops that one condition and changes
+nothing else. In mode ``func`` every figure is the same as with the kit's
+files.
+
+Mode ``shift`` reads the top's shift constraints as sign-off does, with
+``scan_en`` and ``scan_mode`` held at 1 by case analysis and both clocks at
+10 ns. Every register of both levels is clocked, so the scan paths between
+the levels are timed, and so are the paths into the D pins, whose setup and
+hold checks the kit's scan flops keep while SE is 1. The port budgets scale
+with the period, to 4000 ps for a partition's inputs and 5975 ps for its
+outputs.
+
+No endpoint may be left untimed, in either mode at either corner. The
+unconstrained endpoints are those that sta's ``check_timing`` reports, less
+those that have a setup path. An endpoint of the latter kind has no hold
+check. In mode ``shift`` there is one, the D pin of the first register of
+the reset pipeline, which only the ``set_max_delay`` from ``rst_n``
+reaches while the constraints cut its hold. ``check_timing`` does not list
+a register whose clock pin gets only the edge that its checks do not use,
+so every register's clock pin must also have an arrival of the edge that
+its setup and hold checks use. A failing check names the first five
+endpoints or clock pins.
 
 The port budgets of the specification (section Partition timing) are
 checked on arrival times. The mean clock arrival of a partition is the
@@ -173,7 +204,8 @@ the script fails for the expected reason.
      - Broken inputs
    * - ``flat-timing-fails``
      - a partition netlist without its module, the top's parasitics read
-       as the partition's, parasitics that are absent
+       as the partition's, parasitics that are absent, the kit's own
+       sequential Liberty in mode ``shift``
    * - ``clock-figures-fails``
      - ideal clocks, a stated latency 100 ps above the figure
    * - ``layout-figures-fails``
@@ -224,10 +256,9 @@ show such names with ``__``.
 
 The input budget is exceeded at SS in every partition: the window arrives
 339 to 423 ps after the mean clock at the partitions' input pins, against
-333.3 ps, while the flat paths still meet setup. Output budgets hold. In
-mode shift no path leaves a partition, because the gated scan flops get no
-rising clock edge in OpenSTA while the clock gates' test enable is held at
-1; the checks that need such paths fail and are listed.
+333.3 ps, while the flat paths still meet setup. Output budgets hold. That
+run read the kit's own clock gates, so in mode shift it timed only the
+registers outside the gates, and no path left a partition.
 
 .. list-table:: Clock figures at SS (ps)
    :header-rows: 1
@@ -273,12 +304,105 @@ The combined drop fails on both rails of every partition: 3.62 to 3.69 %
 on VDD and 4.51 to 4.61 % on VSS against 3 %, nearly all of it the
 partition's own drop (2.89 % and 3.34 %).
 
-With the routed top of ``oronsay_vu-r4`` in place of ``oronsay_vu-r3``,
-flat timing gives setup +4.0 ps and hold -7.0 ps at SS, setup +253.6 ps
-and hold -13.6 ps at FF in mode func, and hold +4.1 ps at FF in mode shift.
-E1 to E2 hold is -7.0 ps at SS and -11.8 ps at FF (a miss), E2 to E3 hold
-+4.1 ps at FF, and the window arrives up to 429 ps after the mean at the
-partitions' inputs against the 333.3 ps budget.
+The table gives the flat timing of ``vu_fold-r5`` with the routed top of
+``oronsay_vu-r4``, read with sign-off's copy of the clock gates.
+
+.. list-table:: Flat timing, vu_fold-r5 with oronsay_vu-r4 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - setup WNS
+     - +4.0
+     - +253.6
+     - +661.5
+     - +744.9
+   * - hold WNS
+     - -7.0
+     - -13.6
+     - -7.0
+     - -13.6
+   * - hold TNS
+     - -17.5
+     - -138.8
+     - -17.5
+     - -138.8
+   * - unconstrained endpoints
+     - 0
+     - 0
+     - 0
+     - 0
+   * - endpoints with a setup path alone
+     - 0
+     - 0
+     - 1
+     - 1
+   * - unclocked registers, of 25,575
+     - 0
+     - 0
+     - 0
+     - 0
+   * - worst setup into a partition
+     - +131.7
+     - +496.3
+     - +5,549.1
+     - +5,715.3
+   * - worst setup out of a partition
+     - +224.5
+     - +428.7
+     - +9,391.2
+     - +9,595.4
+   * - worst hold into a partition
+     - +81.7
+     - +4.1
+     - +81.7
+     - +4.1
+   * - worst hold out of a partition
+     - +35.5
+     - +13.1
+     - +35.5
+     - +13.1
+   * - input late margin, worst partition
+     - -95.8
+     - +146.9
+     - -216.8
+     - -143.1
+   * - input early margin, worst partition
+     - +23.7
+     - -12.6
+     - +23.7
+     - -12.6
+   * - E1 to E2 hold, worst partition
+     - -7.0
+     - -11.8
+     - not timed
+     - not timed
+   * - E2 to E3 hold, worst partition
+     - +81.7
+     - +4.1
+     - not timed
+     - not timed
+
+The setup and hold WNS of mode ``shift`` equal those of sign-off's report
+for ``oronsay_vu-r4`` in that mode, and its hold figures equal those of mode
+``func``. The worst setup path in mode ``shift`` is the bounded crossing
+from the configuration ring to ``clk``, from ``u_config_ring/shadow[17]``
+to ``u_config_core/cfg_last[1]`` against 833.3 ps. Its worst hold paths lie
+in the top, into the distribution register
+``g_fold[2].u_dist/win_data[175]`` at SS, and from
+``g_fold[2].u_mouth/out_score[26]`` into the scan input of
+``g_fold[3].u_dist/win_walk[6]`` at FF. The worst shift path into a
+partition runs from the port ``scan_in[7]`` to the scan input of a scorer
+register in ``u_fold0``. The top's constraints give that port an input
+delay of 4000 ps, so the path reaches the partition's pin 4216.8 ps after
+the mean clock and misses the 4000 ps input budget. The worst shift path
+out of a partition runs from ``u_fold3/u_resampler/step[7]`` to the scan
+input of ``u_skid/head_data[3]``. In mode ``func`` the window arrives up to
+429.2 ps after the mean at the partitions' inputs, against the 333.3 ps
+budget.
 
 The clock and layout figures on the same pair: skew 275.5 ps and insertion
 253.2 to 585.0 ps over all sinks at SS, clock-port latency 251.5 ps (SS),
@@ -370,8 +494,8 @@ the partitions' port registers.
 In mode ``shift``, with ``scan_en`` held at 1, no rising edge passes the
 ``ICGx1`` clock gates, while the falling edge does. The gates' rising arc
 from ``CLK`` to ``GCLK`` carries no condition and their falling arcs are
-conditioned on ``ENA`` and ``SE``. Why the timer drops the rising arc was
-not traced. The registers behind the gates are unclocked in ``shift``
+conditioned on ``ENA`` and ``SE``. The section Flat timing gives the
+cause. The registers behind the gates are unclocked in ``shift``
 (48,693 endpoints flat, 10,693 in the partition alone, the same in sta and
 in openroad), so the outputs of ``u_fold0`` to ``u_fold2`` show no path,
 and the ``shift`` figures above cover only the ungated registers.

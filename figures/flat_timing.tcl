@@ -11,12 +11,66 @@ set hold_uncertainty [required FLAT_HOLD_UNCERTAINTY]
 set port_share [required FLAT_PORT_SHARE]
 set judge_setup [expr {$corner in [required FLAT_SETUP_CORNERS]}]
 
-# slack of the whole design, and what is left untimed
-set count 0
-foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
-  incr count [llength [lrange $finding 1 end]]
+# what is left untimed
+proc such_as {names} {
+  if {![llength $names]} { return none }
+  return "[llength $names], such as [join [lrange $names 0 4] {, }]"
 }
-figure unconstrained_endpoints_$tag $count
+
+set unconstrained {}
+foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  set names [lrange $finding 1 end]
+  if {![regexp {There (?:is|are) (\d+) unconstrained endpoints?} [lindex $finding 0] -> stated] || $stated != [llength $names]} {
+    fail "check_timing not understood: [lindex $finding 0]"
+  }
+  lappend unconstrained {*}$names
+}
+
+# check_timing also lists an endpoint that has a setup path but no hold
+# check, such as one that only a set_max_delay reaches while the mode cuts
+# its hold. Such an endpoint counts as timed.
+set setup_only {}
+if {[llength $unconstrained]} {
+  set objects [concat [get_pins -quiet $unconstrained] [get_ports -quiet $unconstrained]]
+  if {[llength $objects] != [llength $unconstrained]} { fail "check_timing names endpoints that are not found" }
+  foreach path_end [find_timing_paths -to $objects -path_delay max -group_path_count 10000000 -endpoint_path_count 1] {
+    dict set setup_only [get_full_name [get_property $path_end endpoint]] 1
+  }
+  set unconstrained [lmap name $unconstrained { if {[dict exists $setup_only $name]} continue; set name }]
+}
+figure setup_only_endpoints_$tag [dict size $setup_only]
+puts "endpoints with a setup path and no hold check: [such_as [dict keys $setup_only]]"
+figure unconstrained_endpoints_$tag [llength $unconstrained]
+judge unconstrained_endpoints_$tag [expr {![llength $unconstrained]}] [such_as $unconstrained]
+
+# check_timing misses a register whose clock pin sees only the edge that its
+# checks do not use, which is how a gated register loses its clock
+set registers [all_registers -edge_triggered -clock_pins]
+if {![llength $registers]} { fail "no register found" }
+set unclocked {}
+foreach pin $registers {
+  set edges {}
+  foreach vertex [$pin vertices] {
+    set iterator [$vertex out_edge_iterator]
+    while {[$iterator has_next]} {
+      set edge [$iterator next]
+      if {[$edge role] ni {setup hold}} continue
+      foreach arc [$edge timing_arcs] { dict set edges [$arc from_edge_name] 1 }
+    }
+    $iterator finish
+  }
+  set clocked [dict size $edges]
+  foreach edge [dict keys $edges] {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} { set clocked 0 }
+  }
+  if {!$clocked} { lappend unclocked [get_full_name $pin] }
+}
+figure registers_$tag [llength $registers]
+figure unclocked_registers_$tag [llength $unclocked]
+judge unclocked_registers_$tag [expr {![llength $unclocked]}] [such_as $unclocked]
+
+# slack of the whole design
 foreach {check side} {setup max hold min} {
   set worst [ps [sta::worst_slack_cmd $side]]
   set total [ps [sta::total_negative_slack_cmd $side]]

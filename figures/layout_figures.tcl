@@ -41,7 +41,8 @@ foreach {level path expected} $levels {
     set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cells
     set cell_area [expr {$cell_area + $size}]
-    if {[string match hold* [$inst getName]]} {
+    # repair names its buffers hold<n>, under the module path where it has one
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
       incr hold
       set hold_area [expr {$hold_area + $size}]
     }

@@ -9,6 +9,8 @@ FIGURES_DEVELOPMENT ?= 0
 FIGURES_DEVELOPMENT_FOLD_ODB ?= build/vu_fold/cts/4_cts.odb
 FIGURES_DEVELOPMENT_TOP_ODB ?= build/oronsay_vu/results/asap7/oronsay_vu/base/3_3_place_gp.odb
 FIGURES_DEVELOPMENT_FOLD_LIB ?= build/oronsay_vu/abstract/vu_fold_slow.lib
+# 0 once the top has its own tree (a clock-tree stage database)
+FIGURES_DEVELOPMENT_TOP_TREE ?= 1
 ifeq ($(FIGURES_DEVELOPMENT),1)
 FIGURES_FOLD_OUT ?= $(FIGURES_BUILD)/development/vu_fold
 FIGURES_TOP_OUT ?= $(FIGURES_BUILD)/development/oronsay_vu
@@ -83,15 +85,32 @@ flat-timing flat-timing-fails: export FLAT_SETUP_CORNERS = SS
 flat-timing flat-timing-fails: export FLAT_SETUP_UNCERTAINTY = $(FIGURES_SETUP_UNCERTAINTY)
 flat-timing flat-timing-fails: export FLAT_HOLD_UNCERTAINTY = $(FIGURES_HOLD_UNCERTAINTY)
 
+# the kit's sequential cells as sign-off reads them, whose clock gates pass a
+# rising edge while scan_en is held at 1
+FIGURES_LIBERTY = $(FIGURES_BUILD)/liberty
+figures_sequential = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+figures_timing_libs = $(foreach lib,$(call figures_libs,$(1)), \
+  $(if $(call figures_sequential,$(lib)),$(FIGURES_LIBERTY)/$(notdir $(lib)),$(lib)))
+flat-timing flat-timing-fails: export FLAT_LIBS_SS = $(strip $(call figures_timing_libs,SS))
+flat-timing flat-timing-fails: export FLAT_LIBS_TT = $(strip $(call figures_timing_libs,TT))
+flat-timing flat-timing-fails: export FLAT_LIBS_FF = $(strip $(call figures_timing_libs,FF))
+.PHONY: figures-liberty
+figures-liberty:
+	mkdir -p $(FIGURES_LIBERTY)
+	for lib in $(call figures_sequential,$(foreach corner,SS TT FF,$(call figures_libs,$(corner)))); do \
+	  $(FIGURES_PYTHON) figures/flat_names.py liberty $$lib $(FIGURES_LIBERTY)/$$(basename $$lib) || exit 1; \
+	done
+
 .PHONY: flat-timing flat-timing-fails
-flat-timing: figures-names
+flat-timing: figures-names figures-liberty
 	$(FIGURES_RUN) --out $(FIGURES_BUILD)/flat_timing \
 	  $(foreach session,$(FIGURES_TIMING_SESSIONS),--session $(session)) -- $(FIGURES_STA) figures/flat_timing.tcl
 
 # fails on a partition netlist that lacks its module, on a partition's
-# parasitics that belong to the top, and on missing parasitics
+# parasitics that belong to the top, on missing parasitics, and on the kit's
+# own clock gates in mode shift, whose gated registers are left unclocked
 FIGURES_BROKEN = $(FIGURES_BUILD)/broken
-flat-timing-fails:
+flat-timing-fails: figures-names figures-liberty
 	mkdir -p $(FIGURES_BROKEN)/netlist $(FIGURES_BROKEN)/parasitics
 	test -s $(FIGURES_FOLD_NETLIST)
 	sed 's/^module vu_fold /module vu_fold_renamed /' $(FIGURES_FOLD_NETLIST) > $(FIGURES_BROKEN)/netlist/vu_fold.v
@@ -105,21 +124,34 @@ flat-timing-fails:
 	! FLAT_FOLD_PARASITICS=$(FIGURES_BROKEN)/absent $(FIGURES_RUN) --out $(FIGURES_BROKEN)/absent \
 	  --session func:SS -- $(FIGURES_STA) figures/flat_timing.tcl > $(FIGURES_BROKEN)/absent.txt
 	grep -q "CHECK FAIL input no file" $(FIGURES_BROKEN)/absent.txt
+	! FLAT_LIBS_SS="$(strip $(call figures_libs,SS))" \
+	  FLAT_FOLD_NETLIST=$(FIGURES_NAMES)/fold/final.v FLAT_TOP_NETLIST=$(FIGURES_NAMES)/top/final.v \
+	  FLAT_FOLD_PARASITICS=$(FIGURES_NAMES)/fold FLAT_TOP_PARASITICS=$(FIGURES_NAMES)/top \
+	  $(FIGURES_RUN) --out $(FIGURES_BROKEN)/gates \
+	  --session shift:SS -- $(FIGURES_STA) figures/flat_timing.tcl > $(FIGURES_BROKEN)/gates.txt
+	grep -q "CHECK FAIL unconstrained_endpoints_shift_SS" $(FIGURES_BROKEN)/gates.txt
+	grep -q "CHECK FAIL unclocked_registers_shift_SS" $(FIGURES_BROKEN)/gates.txt
 
 # clock figures in mode func at each corner; the partition's latency from
-# its clock port is held to a stated figure, and the E2 offset to its plan
+# its clock pin is held to a stated figure, the E2 offset to none, and the
+# skew and insertion over both levels to their limits
 FIGURES_CLOCK_CORNERS ?= SS TT FF
-FIGURES_FOLD_LATENCY_SS ?= 275
-FIGURES_FOLD_LATENCY_TT ?= 205
-FIGURES_FOLD_LATENCY_FF ?= 164
+FIGURES_FOLD_LATENCY_SS ?= 213
+FIGURES_FOLD_LATENCY_TT ?= 167
+FIGURES_FOLD_LATENCY_FF ?= 143
 FIGURES_FOLD_LATENCY_TOLERANCE ?= 20
 FIGURES_E2_OFFSET ?= 20
+FIGURES_SKEW_LIMIT ?= 100
+FIGURES_INSERTION_LIMIT ?= 600
+FIGURES_FOLD_MEAN_SPREAD ?= 10
+clock-figures clock-figures-fails: export FLAT_SKEW_LIMIT = $(FIGURES_SKEW_LIMIT)
+clock-figures clock-figures-fails: export FLAT_INSERTION_LIMIT = $(FIGURES_INSERTION_LIMIT)
+clock-figures clock-figures-fails: export FLAT_FOLD_MEAN_SPREAD = $(FIGURES_FOLD_MEAN_SPREAD)
 clock-figures clock-figures-fails: export FLAT_FOLD_LATENCY_SS = $(FIGURES_FOLD_LATENCY_SS)
 clock-figures clock-figures-fails: export FLAT_FOLD_LATENCY_TT = $(FIGURES_FOLD_LATENCY_TT)
 clock-figures clock-figures-fails: export FLAT_FOLD_LATENCY_FF = $(FIGURES_FOLD_LATENCY_FF)
 clock-figures clock-figures-fails: export FLAT_FOLD_LATENCY_TOLERANCE = $(FIGURES_FOLD_LATENCY_TOLERANCE)
 clock-figures clock-figures-fails: export FLAT_E2_OFFSET = $(FIGURES_E2_OFFSET)
-clock-figures clock-figures-fails: export FLAT_E2_OFFSET_CORNER = SS
 
 .PHONY: clock-figures clock-figures-fails
 clock-figures: figures-names
@@ -197,5 +229,5 @@ figures-development:
 	DEVELOPMENT_ODB=$(FIGURES_DEVELOPMENT_FOLD_ODB) DEVELOPMENT_OUT=$(FIGURES_BUILD)/development/vu_fold \
 	  DEVELOPMENT_LIBS="$(call figures_libs,SS)" DEVELOPMENT_TREE=0 $(FIGURES_DEVELOPMENT_LEVEL) > $(FIGURES_BUILD)/development/vu_fold.log 2>&1
 	DEVELOPMENT_ODB=$(FIGURES_DEVELOPMENT_TOP_ODB) DEVELOPMENT_OUT=$(FIGURES_BUILD)/development/oronsay_vu \
-	  DEVELOPMENT_LIBS="$(call figures_libs,SS) $(FIGURES_DEVELOPMENT_FOLD_LIB)" DEVELOPMENT_TREE=1 \
+	  DEVELOPMENT_LIBS="$(call figures_libs,SS) $(FIGURES_DEVELOPMENT_FOLD_LIB)" DEVELOPMENT_TREE=$(FIGURES_DEVELOPMENT_TOP_TREE) \
 	  $(FIGURES_DEVELOPMENT_LEVEL) > $(FIGURES_BUILD)/development/oronsay_vu.log 2>&1
