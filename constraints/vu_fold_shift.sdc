@@ -30,7 +30,11 @@ set outside [at_mean_arrival clk]
 set port_budget [expr {0.40 * $clk_period}]
 
 # scan chains, south edge
-set_input_delay {*}$outside -max $port_budget [get_ports {scan_in[*]}]
+# The top's scan_in ports take 4000 ps outside it, and u_fold0's chain
+# inputs follow them through the top's port buffer and wire, so the scan
+# inputs give half the period to the outside. Inside they reach one SI pin.
+set scan_budget [expr {0.50 * $clk_period}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -205,3 +205,94 @@ Later changes
      - No change to the function. TAPS stays at 2 and the specification's
        size table gives the figures.
      - Run ``vu_fold-r3``.
+
+Closure review
+--------------
+
+The closure plan (clock trees of both levels, the partition's grid, no E2
+offset, scan chains in the top's RTL) was reviewed against the
+requirements from the changed sections of the specification alone. The
+reviewer worked the failing cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - With the routed partition 20 ps off its stated latency, the
+       partitions' spread of sinks (200 to 246 ps at SS), half a delay
+       step and a top group's own spread, skew over both levels reaches
+       74.5 ps plus that spread at SS, so 100 ps holds only if a group
+       spreads by less than 25 ps. TT is not in the buffer count.
+     - serious
+     - The statement is measured on the routed partition itself, so its
+       error is the transition at the pin only. The clock figures script
+       judges skew over both levels at SS, TT and FF.
+     - CR-FIGURES
+   * - CR-2
+     - E2 balanced to the stated latency, not to the partition's measured
+       mean, can be 27 ps early at FF, more than the 20 ps allowed, and
+       the partition's ``-min 0`` then rests on the mouth-to-pin wire.
+     - serious
+     - The E2 offset is judged in flat timing against the partition's
+       measured mean at every corner, and E2 to E3 hold in flat timing.
+     - CR-FIGURES
+   * - CR-3
+     - One buffer count for SS and FF leaves a residual that grows with
+       the delay needed, and a 23 ps step cannot bring the partitions'
+       means within 10 ps if their pins differ.
+     - minor
+     - The partition trunk is symmetric, so its pins need no step; the
+       clock figures script judges the means' spread.
+     - CR-FIGURES
+   * - CR-4
+     - E1 to E2 hold at mouth 2, directly above the banks, needs repair of
+       about 270 paths if E2 comes 27 ps late on E1 at FF.
+     - minor
+     - Hold is repaired in the flow at SS and FF after the balance, and
+       the hold-buffer account gives the count of that class.
+     - CR-FLAT, CR-HOLD
+   * - CR-5
+     - The port registers (E3) sit up to 33 ps after the partition's mean,
+       so its input hold repair against ``-min 0`` needs about 40 ps on
+       each window input at FF.
+     - note
+     - Repaired in the partition; counted in the hold-buffer account.
+     - CR-HOLD
+   * - CR-6
+     - The output ``-min 0`` assumes capture registers with no clock
+       offset, but they share the groups' residual.
+     - minor
+     - The capture registers are judged with every top sink in the skew
+       and in flat hold through the partitions' outputs.
+     - CR-FLAT
+   * - CR-7
+     - The drop is stated for the 32 x 46 register file only; the other
+       register files, the logic, the boundary between the levels' drops
+       and the source of the power densities are not stated.
+     - minor
+     - Sign-off's ir at each level and ``make ir-combined`` over both give
+       the worst point of each rail.
+     - CR-IR
+   * - CR-8
+     - E2 sits on a gated root: a ``win_valid`` behind a gate that the
+       incoming valid enables could never return to 0.
+     - note
+     - E2's gate opens on its input valid, its own ``win_valid`` or reset,
+       so the edge after the last valid word clears ``win_valid``. The
+       change moves clock edges only, and the cycle count is unchanged.
+     - CR-WINDOW
+   * - CR-9
+     - Figures without a derivation: placement against routed latency,
+       the pin transition at SS only, the r4 window arrival (315 + 100 is
+       not 429), the five mouths against four E2 registers.
+     - note
+     - The specification now gives the routed statement with its
+       transition, and mouth 4 holds only the capture register of
+       ``u_fold3``.
+     - Specification, Partition timing and Clock trees.

@@ -559,7 +559,8 @@ from the inside share.
    * - ``scan_en``, ``scan_in``
      - top, scan port or chain segment
      - partition, scan flops and clock gates
-     - 333.3 ps (func), 4000 ps (shift)
+     - 333.3 ps (func), 4000 ps for ``scan_en`` and 5000 ps for
+       ``scan_in`` (shift)
      - 0
    * - ``out_score_valid``, ``out_score``, ``out_spec_valid``,
        ``out_spec``
@@ -626,6 +627,12 @@ wire, so the top only has to launch no earlier than the mean clock arrival,
 and the partition repairs hold against a zero outside delay. An E2 clocked
 up to 20 ps early still meets it, since its clock-to-output delay at FF is
 above 30 ps.
+
+In mode ``shift`` the top's ``scan_in`` ports take the 4000 ps that the
+top's own limits give them outside the block, and ``u_fold0``'s chain inputs
+follow them through the port buffer and about 350 um of wire, so the
+partition's scan inputs give half the 10 ns period to the outside. Inside,
+each reaches one scan flop's SI pin.
 
 ``cfg_fold`` is tied per instance at the top and never changes, but it is
 constrained like the window inputs rather than excused. The port register

@@ -165,11 +165,24 @@ foreach partition $partitions {
   set inside_in [concat {*}[lmap pin $inputs { inner_pins $pin }]]
   set inside_out [concat {*}[lmap pin $outputs { inner_pins $pin }]]
   set budget [expr {$port_share * $period}]
-  set limits [list \
-    input_max $inside_in max $budget \
+  # in mode shift the scan inputs have a share of their own
+  set scan_in {}
+  set other_in {}
+  foreach pin $inputs {
+    if {$mode eq "shift" && [regexp {/scan_in\[} [get_full_name $pin]]} {
+      lappend scan_in {*}[inner_pins $pin]
+    } else {
+      lappend other_in {*}[inner_pins $pin]
+    }
+  }
+  set limits [list input_max $other_in max $budget]
+  if {[llength $scan_in]} {
+    lappend limits scan_input_max $scan_in max [expr {[required FLAT_SCAN_SHARE_SHIFT] * $period}]
+  }
+  lappend limits \
     input_min $inside_in min 0.0 \
     output_max $inside_out max [expr {$period - $budget - $setup_uncertainty}] \
-    output_min $inside_out min [expr {$hold_uncertainty}]]
+    output_min $inside_out min [expr {$hold_uncertainty}]
   foreach {name pins side limit} $limits {
     set found [arrivals $pins $side]
     if {![llength $found]} {

@@ -78,9 +78,11 @@ FIGURES_RUN = $(FIGURES_PYTHON) figures/run.py
 # flat timing: slack, boundary paths, port budgets, window path hold
 FIGURES_TIMING_SESSIONS ?= func:SS shift:SS func:FF shift:FF
 FIGURES_PORT_SHARE ?= 0.40
+FIGURES_SCAN_SHARE_SHIFT ?= 0.50
 FIGURES_SETUP_UNCERTAINTY ?= 25
 FIGURES_HOLD_UNCERTAINTY ?= 8
 flat-timing flat-timing-fails: export FLAT_PORT_SHARE = $(FIGURES_PORT_SHARE)
+flat-timing flat-timing-fails: export FLAT_SCAN_SHARE_SHIFT = $(FIGURES_SCAN_SHARE_SHIFT)
 flat-timing flat-timing-fails: export FLAT_SETUP_CORNERS = SS
 flat-timing flat-timing-fails: export FLAT_SETUP_UNCERTAINTY = $(FIGURES_SETUP_UNCERTAINTY)
 flat-timing flat-timing-fails: export FLAT_HOLD_UNCERTAINTY = $(FIGURES_HOLD_UNCERTAINTY)

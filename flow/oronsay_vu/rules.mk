@@ -70,7 +70,7 @@ TOP_GROUPS = design,macros,every stage
   oronsay_vu-place oronsay_vu-cts oronsay_vu-route oronsay_vu-final \
   oronsay_vu-timing oronsay_vu-picture oronsay_vu-bumps oronsay_vu-drop
 
-oronsay_vu: oronsay_vu-final oronsay_vu-picture oronsay_vu-drop
+oronsay_vu: oronsay_vu-eco oronsay_vu-picture oronsay_vu-drop
 
 # partition views, one corner a session
 TOP_VIEWS = $(TOP_ABSTRACT)/vu_fold.lef $(TOP_ABSTRACT)/vu_fold_slow.lib \
@@ -171,8 +171,39 @@ oronsay_vu-final-run:
 	rm -f $(TOP_RESULTS)/6_final.gds
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-gds
 
+# threshold-voltage swaps on the routed top for the last hold and setup
+# misses, and its GDS again from the DEF; the final stage's DEF and GDS are
+# put back afterwards, so that its stamp still holds
+TOP_ECO := $(TOP_BUILD)/eco
+TOP_ECO_HOLD_MARGIN ?= 3
+TOP_ECO_SETUP_MARGIN ?= 0
+.PHONY: oronsay_vu-eco oronsay_vu-eco-run
+oronsay_vu-eco: oronsay_vu-final
+	$(TOP_STAGE) oronsay_vu-eco $(TOP_BUILD)/stamps/eco \
+	  --input $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS) \
+	    $(TOP_ROOT)/constraints/oronsay_vu_func.sdc $(TOP_FLOW)/eco.tcl \
+	  --key "$(TOP_ECO_HOLD_MARGIN)" "$(TOP_ECO_SETUP_MARGIN)" \
+	  --output $(TOP_ECO)/6_eco.odb $(TOP_ECO)/6_eco.gds $(TOP_ECO)/6_eco.v \
+	  -- $(MAKE) --no-print-directory oronsay_vu-eco-run
+
+oronsay_vu-eco-run:
+	mkdir -p $(TOP_ECO)
+	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_VIEWS=$(TOP_ABSTRACT) \
+	  ECO_SDC=$(TOP_ROOT)/constraints/oronsay_vu_func.sdc ECO_OUT=$(TOP_ECO) \
+	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN) \
+	  openroad -no_init -threads $(TOP_CORES) -exit $(TOP_FLOW)/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
+	  || { tail -20 $(TOP_ECO)/eco.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.def $(TOP_ECO)/6_final_route.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_ECO)/6_final_route.gds
+	cp $(TOP_ECO)/6_eco.def $(TOP_RESULTS)/6_final.def
+	rm -f $(TOP_RESULTS)/6_final.gds
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_LAYOUT)' do-gds
+	mv $(TOP_RESULTS)/6_final.gds $(TOP_ECO)/6_eco.gds
+	cp $(TOP_ECO)/6_final_route.def $(TOP_RESULTS)/6_final.def
+	cp $(TOP_ECO)/6_final_route.gds $(TOP_RESULTS)/6_final.gds
+
 # the newest database that the reports below read
-TOP_REPORT_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_REPORT_ODB ?= $(TOP_ECO)/6_eco.odb
 
 # slow corner with derates, both modes
 oronsay_vu-timing:

@@ -15,8 +15,8 @@ VIEWS_RUN = $(VIEWS_PYTHON) figures/run.py
 # routed databases and layouts of both levels
 VIEWS_FOLD_ODB ?= build/vu_fold/eco/6_eco.odb
 VIEWS_FOLD_GDS ?= build/vu_fold/eco/6_eco.gds
-VIEWS_TOP_ODB ?= build/oronsay_vu/results/asap7/oronsay_vu/base/6_final.odb
-VIEWS_TOP_GDS ?= build/oronsay_vu/results/asap7/oronsay_vu/base/6_final.gds
+VIEWS_TOP_ODB ?= build/oronsay_vu/eco/6_eco.odb
+VIEWS_TOP_GDS ?= build/oronsay_vu/eco/6_eco.gds
 VIEWS_INPUTS = $(VIEWS_FOLD_ODB) $(VIEWS_FOLD_GDS) $(VIEWS_TOP_ODB) $(VIEWS_TOP_GDS) \
   constraints/vu_fold_func.sdc constraints/vu_fold_shift.sdc \
   constraints/oronsay_vu_func.sdc constraints/oronsay_vu_shift.sdc
