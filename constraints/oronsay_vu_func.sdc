@@ -5,12 +5,13 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode: scan off, so scan_out is held low and the reset synchronisers are in the path
-set_case_analysis 0 [get_ports scan_mode]
-# Sign-off holds scan_en low in this mode. The flow leaves it free, so that
-# the shift paths are timed at this period and get their hold repair, and so
-# that the placement repair buffers the scan_en net, which it leaves alone
-# while the net is constant.
+# Sign-off holds scan_en and scan_mode low in this mode. The flow leaves both
+# free, so that the shift paths are timed at this period and get their hold
+# repair, and so that the placement's repair buffers their nets, which it
+# leaves alone while they are constant (scan_mode reached the scan_out gates
+# at 1.48 ns of slew in oronsay_vu-r5).
 if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -31,11 +31,14 @@ add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.08 0.08}
 # at its middle, so the current meets the bars in a few crossings. With the
 # platform's M5 straps alone (one 0.12 um strap every 5.4 um) the FFT's
 # 32 x 46 register file dropped 2.89 % of VDD and 3.34 % of VSS in
-# vu_fold-r5; 0.312 um M5 straps every 0.54 um, alternating, meet every
-# bar five to seven times with five cuts each, and reach the core grid's
-# M6 above them.
+# vu_fold-r5. M5 straps of 0.12 um every 0.27 um, alternating, meet every
+# bar eleven to fifteen times and reach the core grid's M6 above them.
+# Straps of 0.216 um and wider get a via whose M4 plate fills the 96 nm bar,
+# and the deck forbids an M4 shape 96 nm tall (M4.W.3, an even multiple of
+# the minimum width), which the 0.312 um straps of vu_fold-r6 broke 1,872
+# times at the top; 0.12 um straps get a 24 nm plate.
 define_pdn_grid -name {macros} -voltage_domains {CORE} -macro \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_stripe -grid {macros} -layer {M5} -width {0.312} -spacing {0.228} -pitch {1.08} -offset {0.30}
+add_pdn_stripe -grid {macros} -layer {M5} -width {0.12} -spacing {0.15} -pitch {0.54} -offset {0.30}
 add_pdn_connect -grid {macros} -layers {M4 M5}
 add_pdn_connect -grid {macros} -layers {M5 M6}
