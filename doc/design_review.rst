@@ -27,7 +27,8 @@ First review
      - serious
      - One offset only: E2 clocked 20 ps late at SS, counted inside the
        budget. Capture registers sit at the mean. Partition input hold
-       budgets assume no offset.
+       budgets assume no offset. Replaced at closure: no offset, E2 is
+       balanced to its partition's mean (specification, Clock trees).
      - ``make flat-timing`` and ``make clock-figures`` on ``vu_fold-r5``
        with ``oronsay_vu-r4``: E2 to E3 hold +81.7 ps (SS) and +4.1 ps
        (FF); E1 to E2 hold -7.0 ps (SS) and -11.8 ps (FF), a miss; skew
@@ -233,7 +234,9 @@ reviewer worked the failing cases below.
      - The statement is measured on the routed partition itself, so its
        error is the transition at the pin only. The clock figures script
        judges skew over both levels at SS, TT and FF.
-     - CR-FIGURES
+     - ``make clock-figures FIGURES_DEVELOPMENT=1`` at the clock-tree
+       stage of ``oronsay_vu-r5``: skew 54.8 / 53.9 / 57.6 ps at SS / TT /
+       FF. Not yet run on the routed pair.
    * - CR-2
      - E2 balanced to the stated latency, not to the partition's measured
        mean, can be 27 ps early at FF, more than the 20 ps allowed, and
@@ -241,7 +244,9 @@ reviewer worked the failing cases below.
      - serious
      - The E2 offset is judged in flat timing against the partition's
        measured mean at every corner, and E2 to E3 hold in flat timing.
-     - CR-FIGURES
+     - Clock-tree stage of ``oronsay_vu-r5``: E2 -15.9 to +2.6 ps at SS,
+       -22.3 to -14.9 ps at FF, a miss at FF in u_fold2 and u_fold3 on
+       estimated wires. Flat timing on the routed pair not yet run.
    * - CR-3
      - One buffer count for SS and FF leaves a residual that grows with
        the delay needed, and a 23 ps step cannot bring the partitions'
@@ -249,28 +254,31 @@ reviewer worked the failing cases below.
      - minor
      - The partition trunk is symmetric, so its pins need no step; the
        clock figures script judges the means' spread.
-     - CR-FIGURES
+     - Clock-tree stage of ``oronsay_vu-r5``: means 1.4 ps apart.
    * - CR-4
      - E1 to E2 hold at mouth 2, directly above the banks, needs repair of
        about 270 paths if E2 comes 27 ps late on E1 at FF.
      - minor
      - Hold is repaired in the flow at SS and FF after the balance, and
        the hold-buffer account gives the count of that class.
-     - CR-FLAT, CR-HOLD
+     - Sign-off of ``oronsay_vu-r5``: hold +1.9 ps after the ECO. Flat
+       timing and the hold-buffer account on the routed pair not yet run.
    * - CR-5
      - The port registers (E3) sit up to 33 ps after the partition's mean,
        so its input hold repair against ``-min 0`` needs about 40 ps on
        each window input at FF.
      - note
      - Repaired in the partition; counted in the hold-buffer account.
-     - CR-HOLD
+     - Sign-off of ``vu_fold-r6``: hold +1.6 ps at FF. Hold-buffer account
+       not yet run on it.
    * - CR-6
      - The output ``-min 0`` assumes capture registers with no clock
        offset, but they share the groups' residual.
      - minor
      - The capture registers are judged with every top sink in the skew
        and in flat hold through the partitions' outputs.
-     - CR-FLAT
+     - Sign-off of ``oronsay_vu-r5`` (hold through the partitions'
+       views). Flat timing not yet run on the routed pair.
    * - CR-7
      - The drop is stated for the 32 x 46 register file only; the other
        register files, the logic, the boundary between the levels' drops
@@ -278,7 +286,8 @@ reviewer worked the failing cases below.
      - minor
      - Sign-off's ir at each level and ``make ir-combined`` over both give
        the worst point of each rail.
-     - CR-IR
+     - Sign-off ir: ``vu_fold-r6`` 0.87 % / 0.88 %, ``oronsay_vu-r5``
+       1.15 %. ``make ir-combined`` not yet run on them.
    * - CR-8
      - E2 sits on a gated root: a ``win_valid`` behind a gate that the
        incoming valid enables could never return to 0.
@@ -286,7 +295,8 @@ reviewer worked the failing cases below.
      - E2's gate opens on its input valid, its own ``win_valid`` or reset,
        so the edge after the last valid word clears ``win_valid``. The
        change moves clock edges only, and the cycle count is unchanged.
-     - CR-WINDOW
+     - Bench runs in sign-off of ``oronsay_vu-r5``. The window probe not
+       yet run on its netlist.
    * - CR-9
      - Figures without a derivation: placement against routed latency,
        the pin transition at SS only, the r4 window arrival (315 + 100 is

@@ -809,11 +809,15 @@ bars, so the partition's grid is dense where they stand. With the
 platform's straps alone (M5 every 5.4 um, M6 every 5.4 um, M7 every
 10.8 um) the FFT's 32 x 46 register file dropped 2.89 % of VDD and 3.34 %
 of VSS in vu_fold-r5, all of it in the M5 strap and its vias above the
-bars. Over each register file, 0.312 um M5 straps every 0.54 um, VDD and
-VSS alternating, meet every bar five to seven times with five cuts each and
-reach M6. M6 every 2.7 um and M7 every 5.4 um then carry the current to the
-pins. On vu_fold-r5's placement, with sign-off's recipe, that gives 0.73 %
-on VDD and 0.49 % on VSS. M6 held 1.3 % of the partition's signal wiring in
+bars. Over each register file, 0.12 um M5 straps every 0.27 um, VDD and
+VSS alternating, meet every bar eleven to fifteen times with two cuts each
+and reach M6. M6 every 2.7 um and M7 every 5.4 um then carry the current to
+the pins. On vu_fold-r6's placement, with sign-off's recipe, that gives
+0.66 % on VDD and 0.51 % on VSS. Wider straps are not used: from 0.216 um
+the via's M4 plate fills the 96 nm bar, an M4 shape that the deck forbids
+(M4.W.3), and vu_fold-r6's 0.312 um straps broke it 1,872 times at the top
+while their drop was 0.87 % and 0.88 %. M6 held 1.3 % of the partition's
+signal wiring in
 vu_fold-r5 and M7 none, so the straps take no routing that the block needs.
 
 Configuration ring

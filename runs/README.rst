@@ -121,3 +121,22 @@ macros.
      - 0
      - 0
      - 8,460
+   * - ``oronsay_vu-r5``
+     - ``f1d33c7``, ``vu_fold-r6`` views
+     - assembled GDS after ECO, full sign-off (FAIL: electrical, drc)
+     - +57.9
+     - 0
+     - +1.9
+     - 0
+     - 1,872 M4.W.3
+     - see record
+   * - ``oronsay_vu-r6``
+     - ``f1d33c7`` with ``scan_mode`` free in the flow
+     - GDS after ECO, not signed off
+     - +91.0 (flow)
+     - not read
+     - +0.7 (flow)
+     - 0
+     - not run
+     - not read
+

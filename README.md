@@ -12,76 +12,78 @@ CFAR detector, one range bin every 128 cycles of the 1.2 GHz core clock.
 The design is SystemVerilog, implemented on ASAP7 with ORFS synthesis and
 the project's own Tcl stages.
 
-![vu_fold routed](runs/images/vu_fold_route_r4.png)
+![vu_fold routed](runs/images/vu_fold_route_r6.png)
 
-`vu_fold` routed (runs `vu_fold-r4` and `vu_fold-r5`, which gave the same
-layout): resampler (green), FFT (yellow) with its delay-line register files
-on the north edge, scorer (cyan) and the spectrum buffer's two register
-files on the east edge (magenta).
+`vu_fold` routed (run `vu_fold-r6`): resampler (green), FFT (yellow) with
+its delay-line register files on the north edge, scorer (cyan) and the
+spectrum buffer's two register files on the east edge (magenta).
 
-![oronsay_vu routed](runs/images/oronsay_vu_route_r4.png)
+![oronsay_vu groups](runs/images/oronsay_vu_groups_r5.png)
 
-The top routed (run `oronsay_vu-r4`): the four partitions along the north
-edge, the strip below them with the cube banks at its centre.
+The top (run `oronsay_vu-r5`): the four partitions along the north edge,
+the cube banks at the centre of the band below them, and the clock tree's
+sink groups (banks green, window reader yellow, distribution registers
+cyan, capture registers magenta, skid red, selector dark green, writer
+purple).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS, and the
-top's GDS holds the routed partition. `signoff run signoff/vu_fold.toml`
-ends in SIGNOFF FAIL on the static drop alone (`vu_fold-r5`); the top's
-sign-off, run with drc left out while other checks fail, ends in SIGNOFF
-FAIL on seven checks (`oronsay_vu-r4`). `signoff/pending` lists every miss
-with its figure. The RTL is frozen (below).
+The design is **not signed off**. `signoff run signoff/vu_fold.toml` ends
+in SIGNOFF PASS on `vu_fold-r6` (commit `748ee71`, shift constraints of
+`f1d33c7`). The top's sign-off on `oronsay_vu-r5` (commit `f1d33c7`) ends
+in SIGNOFF FAIL on electrical (`scan_mode` slew) and drc (M4.W.3 at the
+partitions' register-file vias); every other check passes. Both causes are
+fixed in the committed flow, but the rebuild that carries both fixes
+(`vu_fold-r7` and the top on its views) has not been run to the end, so
+the committed flow is ahead of the last signed runs. `signoff/pending`
+lists both misses.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `vu_fold-r5`, `5441eee` |
-| Throughput | 128 cycles a bin | 128 cycles a bin | bench `test=workload` in sign-off, `vu_fold-r5` |
-| Last window read to first east word | 200 cycles | 179 cycles, worst of 12 runs, on the RTL and with the partition's netlists | sign-off `bench` and `gatesim`, `vu_fold-r5` |
-| Scan shift through every chain of the top, partitions' netlists included | every chain, its length and polarity | 9 chains pass (3,178 to 3,183 flops, ring chain 89) | `make scan-sim` on the sign-off netlists of `vu_fold-r5` and `oronsay_vu-r4` |
-| Bank read to resampler input register | 4 cycles, equal in all partitions | 4 cycles in each of the four (netlist probe) | `make window-probe` on the netlists of `vu_fold-r5` and `oronsay_vu-r3` |
-| Partition setup and hold | 0 ps at every corner | setup +0.35 ps (func SS), hold +0.7 ps (FF) | `vu_fold-r5`, `5441eee` |
-| Top setup and hold | 0 ps at every corner | setup +47.7 ps, hold -13.6 ps at FF (35 endpoints) | `oronsay_vu-r4`, `45ac0fd` |
-| Flat timing, both levels | 0 ps | setup +4.0 ps at SS, hold -7.0 ps at SS and -13.6 ps at FF; E1 to E2 hold -11.8 ps at FF | `make flat-timing`, `vu_fold-r5` with `oronsay_vu-r4` |
-| Clock skew, all core-clock sinks of both levels | 100 ps | 275.5 ps at SS; partition alone 46.7 ps, top alone 151.8 ps | `make clock-figures` on `vu_fold-r5` with `oronsay_vu-r4`; sign-off of both |
-| Insertion delay | 600 ps | 253.2 to 585.0 ps at SS over all sinks | `make clock-figures` on `vu_fold-r5` with `oronsay_vu-r4` |
-| Partition clock-port latency | stated 275 / 205 / 164 ps (SS / TT / FF), met within 20 ps | 250.4 / 186.6 / 150.0 ps with an ideal edge: SS misses by 24.6 ps | `vu_fold-r5` |
-| Hold buffers | 8 % of cell area (partition), 10 % (top) | 1.82 % (partition), 7.49 % (top) | `make layout-figures` on `vu_fold-r5` and `oronsay_vu-r4` |
-| SLVT share of cells | 28 % | 21.3 % (partition), 10.4 % (top) | `make layout-figures` on `vu_fold-r5` and `oronsay_vu-r4` |
-| Static IR drop | 1.0 % partition, 2.0 % top | partition 2.89 % VDD, 3.34 % VSS; top 1.64 % | sign-off `ir`, `vu_fold-r5`, `oronsay_vu-r4` |
-| Partition size | about 30,000 cells | 61,068 cells at synthesis, TAPS = 2 | `vu_fold-r5` |
-| Partition outline at 54 % | about 1.3 : 1 | 118.368 x 153.360 um die (1.30 : 1), 55.5 % utilisation (sign-off) | `vu_fold-r5` |
-| Top outline | about 1.6 : 1 | 531.792 x 335.880 um (1.58 : 1) | `oronsay_vu-r4` |
+| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `vu_fold-r6` and `oronsay_vu-r5` |
+| Throughput | 128 cycles a bin | 128 cycles a bin | bench `test=workload` in sign-off, `oronsay_vu-r5` |
+| Bench output latency | 200 cycles | 179 cycles | sign-off `bench` and `gatesim`, `oronsay_vu-r5` |
+| Partition setup and hold | 0 ps at every corner | setup +4.1 ps (func SS), hold +1.6 ps (FF) | `vu_fold-r6`, `748ee71` |
+| Top setup and hold | 0 ps at every corner | setup +57.9 ps, hold +1.9 ps | `oronsay_vu-r5`, `f1d33c7` |
+| Clock skew over both levels | 100 ps | 54.8 / 53.9 / 57.6 ps at SS / TT / FF (clock-tree stage, estimated wires); top alone 44.4 ps routed | `make clock-figures FIGURES_DEVELOPMENT=1`; sign-off of `oronsay_vu-r5` |
+| Insertion delay | 600 ps | at most 521.8 ps at SS (clock-tree stage) | as above |
+| Clock slew at TT | 60 ps | partition 22.0 ps, top 54.9 ps | sign-off, `vu_fold-r6`, `oronsay_vu-r5` |
+| Port registers from the mean | 41.7 ps | partition 27.1 ps, top 21.6 ps | sign-off, `vu_fold-r6`, `oronsay_vu-r5` |
+| Partitions' mean arrivals | within 10 ps | 1.4 ps apart (clock-tree stage) | as skew |
+| E2 against its partition's mean | 0 within 20 ps | -15.9 to +2.6 ps at SS, -22.3 to -14.9 ps at FF (clock-tree stage) | as skew |
+| Partition clock-port latency | stated 213 / 167 / 143 ps, within 20 ps | measured on the routed partition for the statement | `vu_fold-r6`, `flow/vu_fold/latency.tcl` |
+| Static IR drop | 1.0 % partition, 2.0 % top | partition 0.87 % VDD, 0.88 % VSS; top 1.15 % | sign-off `ir`, `vu_fold-r6`, `oronsay_vu-r5` |
+| Hold buffers | 8 % / 10 % of cell area | top 3.94 % at the clock-tree stage of `oronsay_vu-r5`; routed account not run | layout database |
+| Partition outline | 17,970 to 18,335 um2 | 18,152.9 um2 (118.368 x 153.360 um) | `vu_fold-r6` |
+| Top outline | 176,830 to 180,400 um2 | 178,618.3 um2 (531.792 x 335.880 um) | `oronsay_vu-r5` |
+| Partition size | about 30,000 cells | 61,068 cells at synthesis, TAPS = 2 | `vu_fold-r6` |
 
 The partition is about twice the planned size at the smallest resampler
 (two taps). The split 8 x 8 partial products of the FFT's complex
 multipliers and of the resampler account for most of it.
 
-### RTL freeze
+### RTL changes after the freeze
 
-The RTL is frozen at commit `0f7f131`, the last change to `rtl/` and
-`models/`, which every run of this table was built from. From here on an
-RTL change needs a reason from a report, a review or a failing test. One
-such reason stands: the top's gate-level simulation from random starts
-fails an assertion of `vu_spectrum_buffer` before the partitions' reset has
-reached them (`oronsay_vu-r3`, `oronsay_vu-r4`).
+The RTL was frozen at commit `0f7f131`. Two changes followed, each for a
+failing sign-off check: the assertions of `vu_spectrum_buffer` judge nothing
+before the first reset has acted (top `gatesim` failed at time 0 from random
+starts, `oronsay_vu-r4`; it passes on `oronsay_vu-r5`), and the top's RTL
+connects the partitions' scan chains (top `equiv` and `rtl` failed on the
+partitions' `scan_in` pins, `oronsay_vu-r4`; both pass on `oronsay_vu-r5`).
 
 ### Open items
 
-- the partition's static drop at its FFT register files (2.89 % and
-  3.34 % against 1 %), which needs a supply mesh over them
-- the stated clock-port latency at SS (24.6 ps over the 20 ps allowed)
-- at the top: hold at FF on the window path and the distribution
-  registers' scan inputs (-13.6 ps), clock slew at TT (132.5 ps against
-  60 ps), port-register skew (63.9 ps against 41.7 ps), the skew over both
-  levels, the input share of the partition budget that the channel takes
-  (up to 90 ps over 333.3 ps), `scan_en` without a buffer tree (88 ns of
-  slew), gate-level simulation, and the partitions' scan inputs in equiv
-  and rtl
-- the top's drc has not been run: it is left out while other checks fail
-- the flat timing script finds no path out of the partitions in mode
-  shift, because OpenSTA passes no rising edge through a clock gate whose
-  test enable is held at 1; sign-off times those registers
+- the top's drc: 1,872 M4.W.3 markers at the register-file vias of the
+  partition's mesh (`oronsay_vu-r5`); the grid now has 0.12 um straps,
+  not yet rebuilt
+- the top's electrical: `scan_mode` at 1.48 ns of slew (`oronsay_vu-r5`);
+  fixed in the flow and routed in `oronsay_vu-r6`, not yet signed off
+- not yet run on a routed pair of the closure: flat timing, clock figures,
+  layout figures, the combined drop, the hand-off views and the hold-buffer
+  account, the scan shift, four-state and window-probe simulations; the
+  figures above marked "clock-tree stage" are estimates
+- the partition's internal skew is 38.6 ps against the 30 ps aimed for
+- release 1.0 has not been built
 
 ## Tools
 
@@ -95,7 +97,7 @@ in SIGNOFF PASS at every level counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's checks, `signoff --only lock,design,bench,coverage,mutants` at both levels, `vu_fold` and then the top through global placement with the floorplan and scan check, and `signoff --early` on both placed levels |
+| `make ci` | the test command (`.ci/run` runs its function checks and its flow side by side): the model's checks, `signoff --only lock,design,bench,coverage,mutants` at both levels, `vu_fold` and then the top through global placement with the floorplan and scan check, and `signoff --early` on both placed levels |
 | `make model` | regenerates the resampler and twiddle tables and the test vectors (committed) |
 | `make vu_fold-place` | `vu_fold` from RTL through global placement, with its report and picture |
 | `make vu_fold-eco` | `vu_fold` on to its clock tree, routing, GDS and the threshold-voltage ECO |
