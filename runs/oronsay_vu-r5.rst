@@ -105,6 +105,21 @@ plate; 0.12 um straps get a 104 x 24 nm plate, and 0.12 um straps every
 placement. That grid is in ``flow/vu_fold/pdn.tcl``; its rebuild
 (``vu_fold-r7``) and the top on its views have not been run to the end.
 
+``make clock-figures`` on the routed pair (``vu_fold-r6`` with
+``oronsay_vu-r5``) then read what the clock-tree stage did not::
+
+    CHECK FAIL clock_skew_SS 105.7 ps over both levels, limit 100.0 ps
+    CHECK FAIL clock_fold_mean_spread_SS partitions' mean arrivals 44.4 ps apart, limit 10.0 ps
+    CHECK PASS clock_port_latency_u_fold0_SS 215.4 ps, stated 213.0 ps within 20.0 ps
+    CHECK FAIL e2_offset_u_fold0_SS -58.3 ps from the partition's mean, stated 0 within 20.0 ps
+
+The partitions keep their stated latency (215.4 / 168.2 / 144.6 ps), but
+the routed partition trunk brings the clock to u_fold0 and u_fold1 at 259
+and 255 ps and to u_fold2 and u_fold3 at 221 and 215 ps, against 1.4 ps of
+spread at the clock-tree stage; skew is 105.7 / 99.6 / 106.7 ps at SS / TT /
+FF and insertion at most 544.3 ps. Why the west half of the trunk came out
+slower after routing has not been read yet.
+
 Not run on the routed pair: flat timing, the layout figures, the combined
 drop, the views and the net simulations (scan shift, four-state, window
 probe).

@@ -45,13 +45,13 @@ lists both misses.
 | Bench output latency | 200 cycles | 179 cycles | sign-off `bench` and `gatesim`, `oronsay_vu-r5` |
 | Partition setup and hold | 0 ps at every corner | setup +4.1 ps (func SS), hold +1.6 ps (FF) | `vu_fold-r6`, `748ee71` |
 | Top setup and hold | 0 ps at every corner | setup +57.9 ps, hold +1.9 ps | `oronsay_vu-r5`, `f1d33c7` |
-| Clock skew over both levels | 100 ps | 54.8 / 53.9 / 57.6 ps at SS / TT / FF (clock-tree stage, estimated wires); top alone 44.4 ps routed | `make clock-figures FIGURES_DEVELOPMENT=1`; sign-off of `oronsay_vu-r5` |
-| Insertion delay | 600 ps | at most 521.8 ps at SS (clock-tree stage) | as above |
+| Clock skew over both levels | 100 ps | routed 105.7 / 99.6 / 106.7 ps at SS / TT / FF (miss at SS and FF); 54.8 / 53.9 / 57.6 ps at the clock-tree stage; top alone 44.4 ps | `make clock-figures` on `vu_fold-r6` with `oronsay_vu-r5` |
+| Insertion delay | 600 ps | at most 544.3 ps at SS (routed) | as above |
 | Clock slew at TT | 60 ps | partition 22.0 ps, top 54.9 ps | sign-off, `vu_fold-r6`, `oronsay_vu-r5` |
 | Port registers from the mean | 41.7 ps | partition 27.1 ps, top 21.6 ps | sign-off, `vu_fold-r6`, `oronsay_vu-r5` |
-| Partitions' mean arrivals | within 10 ps | 1.4 ps apart (clock-tree stage) | as skew |
-| E2 against its partition's mean | 0 within 20 ps | -15.9 to +2.6 ps at SS, -22.3 to -14.9 ps at FF (clock-tree stage) | as skew |
-| Partition clock-port latency | stated 213 / 167 / 143 ps, within 20 ps | measured on the routed partition for the statement | `vu_fold-r6`, `flow/vu_fold/latency.tcl` |
+| Partitions' mean arrivals | within 10 ps | routed 44.4 ps apart at SS (miss): the west partitions' pins arrive 255 to 259 ps, the east ones 215 to 221 ps; 1.4 ps at the clock-tree stage | as skew |
+| E2 against its partition's mean | 0 within 20 ps | routed -58.3 to +2.2 ps at SS, -55.2 to -10.2 ps at FF (miss in u_fold0 and u_fold1, whose pins are late) | as skew |
+| Partition clock-port latency | stated 213 / 167 / 143 ps, within 20 ps | 215.4 / 168.2 / 144.6 ps in flat timing | `make clock-figures` on `vu_fold-r6` with `oronsay_vu-r5` |
 | Static IR drop | 1.0 % partition, 2.0 % top | partition 0.87 % VDD, 0.88 % VSS; top 1.15 % | sign-off `ir`, `vu_fold-r6`, `oronsay_vu-r5` |
 | Hold buffers | 8 % / 10 % of cell area | top 3.94 % at the clock-tree stage of `oronsay_vu-r5`; routed account not run | layout database |
 | Partition outline | 17,970 to 18,335 um2 | 18,152.9 um2 (118.368 x 153.360 um) | `vu_fold-r6` |
@@ -78,7 +78,11 @@ partitions' `scan_in` pins, `oronsay_vu-r4`; both pass on `oronsay_vu-r5`).
   not yet rebuilt
 - the top's electrical: `scan_mode` at 1.48 ns of slew (`oronsay_vu-r5`);
   fixed in the flow and routed in `oronsay_vu-r6`, not yet signed off
-- not yet run on a routed pair of the closure: flat timing, clock figures,
+- the partition trunk's west half arrives 35 to 44 ps after its east half
+  once routed (balanced within 1.4 ps at the clock-tree stage), so skew
+  over both levels misses at SS and FF and E2 misses its partition's mean
+  in u_fold0 and u_fold1 (`oronsay_vu-r5`); cause not yet read
+- not yet run on a routed pair of the closure: flat timing,
   layout figures, the combined drop, the hand-off views and the hold-buffer
   account, the scan shift, four-state and window-probe simulations; the
   figures above marked "clock-tree stage" are estimates
