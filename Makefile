@@ -219,28 +219,51 @@ vu_fold-final-run:
 	  $(FOLD_RESULTS)/6_final.sdc $(FOLD_DIR)/final/
 	cp $(FOLD_RESULTS)/6_final.spef $(FOLD_DIR)/final/
 
-# threshold-voltage swaps on the routed database for the last setup misses,
-# then the GDS again from its DEF
-FOLD_ECO_MARGIN ?= 3
+# threshold-voltage swaps on the routed database for the last hold and setup
+# misses, then the GDS again from its DEF; the hold margin covers the few
+# picoseconds that hold inside the partition loses in flat timing
+FOLD_ECO_HOLD_MARGIN ?= 5
+FOLD_ECO_SETUP_MARGIN ?= 3
 .PHONY: vu_fold-eco vu_fold-eco-run
 vu_fold-eco: vu_fold-final
 	$(STAGE) vu_fold-eco $(FOLD_DIR)/eco/stamp \
 	  --input $(FOLD_DIR)/final/6_final.odb $(FOLD_DIR)/final/6_final.spef constraints/vu_fold_func.sdc \
-	    flow/vu_fold/eco.tcl \
+	    flow/vu_fold/eco.tcl flow/common/vt_eco.tcl \
 	  --config "$(FOLD_CONFIG):$(FOLD_GROUPS),clock tree" \
-	  --key "$(FOLD_ECO_MARGIN)" \
+	  --key "$(FOLD_ECO_HOLD_MARGIN)" "$(FOLD_ECO_SETUP_MARGIN)" \
 	  --output $(FOLD_DIR)/eco/6_eco.odb $(FOLD_DIR)/eco/6_eco.gds $(FOLD_DIR)/eco/6_eco.v \
 	  -- $(MAKE) --no-print-directory vu_fold-eco-run
 
 vu_fold-eco-run:
 	mkdir -p $(FOLD_DIR)/eco
 	ECO_DB=$(FOLD_DIR)/final/6_final.odb ECO_SPEF=$(FOLD_DIR)/final/6_final.spef \
-	  ECO_SDC=constraints/vu_fold_func.sdc ECO_OUT=$(FOLD_DIR)/eco ECO_MARGIN_PS=$(FOLD_ECO_MARGIN) \
+	  ECO_SDC=constraints/vu_fold_func.sdc ECO_OUT=$(FOLD_DIR)/eco \
+	  ECO_HOLD_MARGIN_PS=$(FOLD_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN_PS=$(FOLD_ECO_SETUP_MARGIN) \
+	  ECO_COMMON=flow/common/vt_eco.tcl \
 	  openroad -no_init -threads $(FOLD_CORES) -exit flow/vu_fold/eco.tcl > $(FOLD_DIR)/eco/eco.log 2>&1 \
 	  || { tail -20 $(FOLD_DIR)/eco/eco.log; exit 1; }
 	cp $(FOLD_DIR)/eco/6_eco.def $(FOLD_RESULTS)/6_final.def
 	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' $(FOLD_CORNERS) do-gds
 	cp $(FOLD_RESULTS)/6_final.gds $(FOLD_DIR)/eco/6_eco.gds
+
+# clock-port latency of the routed partition at each corner, from an edge
+# with the transition that the top's trunk delivers at the pin
+# (specification, Partition timing)
+FOLD_LATENCY_TRANSITION_PS ?= 17
+FOLD_LATENCY_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_*.lib)
+.PHONY: vu_fold-latency
+vu_fold-latency: vu_fold-eco
+	mkdir -p $(FOLD_DIR)/latency
+	rm -f $(FOLD_DIR)/latency/*.txt
+	for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(call FOLD_LATENCY_LIBS,SS)";; TT) libs="$(call FOLD_LATENCY_LIBS,TT)";; FF) libs="$(call FOLD_LATENCY_LIBS,FF)";; esac; \
+	  LATENCY_LIBS="$$libs" LATENCY_ODB=$(FOLD_DIR)/eco/6_eco.odb LATENCY_SPEF=$(FOLD_DIR)/final/6_final.spef \
+	    LATENCY_TRANSITION_PS=$(FOLD_LATENCY_TRANSITION_PS) LATENCY_CORNER=$$corner \
+	    LATENCY_OUT=$(FOLD_DIR)/latency/$$corner.txt \
+	    openroad -no_init -threads 2 -exit flow/vu_fold/latency.tcl > $(FOLD_DIR)/latency/$$corner.log 2>&1 & \
+	done; wait
+	cat $(FOLD_DIR)/latency/SS.txt $(FOLD_DIR)/latency/TT.txt $(FOLD_DIR)/latency/FF.txt
 
 # floorplan and scan targets held against the placed database
 vu_fold-check:

@@ -2,7 +2,10 @@
 # at the foot of the logic band. The root drives two trunks: one to the four
 # partitions' clock pins, matched by symmetry (each pin 195 um of trunk from
 # the centre), and one, behind a delay chain that clock_balance.tcl sizes,
-# to the roots of the top's sink groups. The tree builder makes each group's
+# to the roots of the top's sink groups. Repeaters cut every trunk run into
+# nets of at most TOP_TRUNK_SPAN_UM: the router picks each net's layers for
+# itself (M2 at 46 ohm/um up to M7), and on a 130 um run that choice alone
+# set a partition pin 28 to 44 ps apart from its mirror image. The tree builder makes each group's
 # leaves below its roots, and clock_balance.tcl then delays each root so that
 # its registers meet the partitions' registers (pin arrival plus the stated
 # clock-port latency).
@@ -26,6 +29,18 @@ proc clock_buffer {master name input x y} {
   $buffer setLocation [um $x] [um $y]
   $buffer setPlacementStatus PLACED
   return $output
+}
+
+# repeaters on the straight run from x0 to x1 at height y, evenly spaced so
+# that no net is longer than span; returns the net that reaches x1
+proc trunk_run {master name input x0 x1 y span} {
+  set count [expr {int(ceil(abs($x1 - $x0) / double($span))) - 1}]
+  set net $input
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($count + 1)}]
+    set net [clock_buffer $master ${name}_r$i $net $x $y]
+  }
+  return $net
 }
 
 proc centre_of {iterms} {
@@ -94,12 +109,17 @@ set root_net [clock_buffer $trunk_master clk_root $clk_net $pin_x [expr {$band_f
 set fold_y [expr {[lindex $fold_pins 0 3] - 3.0}]
 set west_x [expr {([lindex $fold_pins 0 2] + [lindex $fold_pins 1 2]) / 2.0}]
 set east_x [expr {([lindex $fold_pins 2 2] + [lindex $fold_pins 3 2]) / 2.0}]
+set span $::env(TOP_TRUNK_SPAN_UM)
 set fold_centre [clock_buffer $trunk_master clk_fold_centre $root_net $pin_x $fold_y]
-set fold_west [clock_buffer $trunk_master clk_fold_west $fold_centre $west_x $fold_y]
-set fold_east [clock_buffer $trunk_master clk_fold_east $fold_centre $east_x $fold_y]
-foreach fold $fold_pins side [list $fold_west $fold_west $fold_east $fold_east] {
+set fold_west [clock_buffer $trunk_master clk_fold_west \
+  [trunk_run $trunk_master clk_fold_west $fold_centre $pin_x $west_x $fold_y $span] $west_x $fold_y]
+set fold_east [clock_buffer $trunk_master clk_fold_east \
+  [trunk_run $trunk_master clk_fold_east $fold_centre $pin_x $east_x $fold_y $span] $east_x $fold_y]
+foreach fold $fold_pins side [list $fold_west $fold_west $fold_east $fold_east] \
+  side_x [list $west_x $west_x $east_x $east_x] {
   lassign $fold inst_name pin_name x y
-  set net [clock_buffer $trunk_master clk_$inst_name $side $x $fold_y]
+  set feed [trunk_run $trunk_master clk_$inst_name $side $side_x $x $fold_y $span]
+  set net [clock_buffer $trunk_master clk_$inst_name $feed $x $fold_y]
   [[$block findInst $inst_name] findITerm $pin_name] connect $net
 }
 
@@ -107,17 +127,23 @@ foreach fold $fold_pins side [list $fold_west $fold_west $fold_east $fold_east] 
 set group_y [expr {$fold_y - 12.0}]
 set delay_net [clock_buffer $trunk_master clk_group_delay $root_net $pin_x [expr {$band_foot + 3.0}]]
 set group_centre [clock_buffer $trunk_master clk_group_centre $delay_net $pin_x $group_y]
-set group_west [clock_buffer $trunk_master clk_group_west $group_centre $west_x $group_y]
-set group_east [clock_buffer $trunk_master clk_group_east $group_centre $east_x $group_y]
+set group_west [clock_buffer $trunk_master clk_group_west \
+  [trunk_run $trunk_master clk_group_west $group_centre $pin_x $west_x $group_y $span] $west_x $group_y]
+set group_east [clock_buffer $trunk_master clk_group_east \
+  [trunk_run $trunk_master clk_group_east $group_centre $pin_x $east_x $group_y $span] $east_x $group_y]
 set core [$block getCoreArea]
-set far_west [clock_buffer $trunk_master clk_group_far_west $group_west \
-  [expr {[$core xMin] / double($dbu) + 12.0}] $group_y]
-set far_east [clock_buffer $trunk_master clk_group_far_east $group_east \
-  [expr {[$core xMax] / double($dbu) - 12.0}] $group_y]
+set far_west_x [expr {[$core xMin] / double($dbu) + 12.0}]
+set far_east_x [expr {[$core xMax] / double($dbu) - 12.0}]
+set far_west [clock_buffer $trunk_master clk_group_far_west \
+  [trunk_run $trunk_master clk_group_far_west $group_west $west_x $far_west_x $group_y $span] \
+  $far_west_x $group_y]
+set far_east [clock_buffer $trunk_master clk_group_far_east \
+  [trunk_run $trunk_master clk_group_far_east $group_east $east_x $far_east_x $group_y $span] \
+  $far_east_x $group_y]
 
 # each group's roots on the nearest tap of the group trunk
-set taps [list $far_west [expr {[$core xMin] / double($dbu) + 12.0}] $group_west $west_x \
-  $group_centre $pin_x $group_east $east_x $far_east [expr {[$core xMax] / double($dbu) - 12.0}]]
+set taps [list $far_west $far_west_x $group_west $west_x \
+  $group_centre $pin_x $group_east $east_x $far_east $far_east_x]
 set ::vu_group_roots {}
 set clock_nets {}
 foreach key [lsort [dict keys $sinks]] {

@@ -182,6 +182,7 @@ oronsay_vu-eco: oronsay_vu-final
 	$(TOP_STAGE) oronsay_vu-eco $(TOP_BUILD)/stamps/eco \
 	  --input $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS) \
 	    $(TOP_ROOT)/constraints/oronsay_vu_func.sdc $(TOP_FLOW)/eco.tcl \
+	    $(TOP_ROOT)/flow/common/vt_eco.tcl \
 	  --key "$(TOP_ECO_HOLD_MARGIN)" "$(TOP_ECO_SETUP_MARGIN)" \
 	  --output $(TOP_ECO)/6_eco.odb $(TOP_ECO)/6_eco.gds $(TOP_ECO)/6_eco.v \
 	  -- $(MAKE) --no-print-directory oronsay_vu-eco-run
@@ -191,6 +192,7 @@ oronsay_vu-eco-run:
 	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_VIEWS=$(TOP_ABSTRACT) \
 	  ECO_SDC=$(TOP_ROOT)/constraints/oronsay_vu_func.sdc ECO_OUT=$(TOP_ECO) \
 	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_COMMON=$(TOP_ROOT)/flow/common/vt_eco.tcl \
 	  openroad -no_init -threads $(TOP_CORES) -exit $(TOP_FLOW)/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_ECO)/eco.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.def $(TOP_ECO)/6_final_route.def
