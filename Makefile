@@ -35,21 +35,38 @@ model-check:
 	  fi; \
 	done
 
-# the whole sign-off of both levels on what the flows have built. Clock
-# trees, routing and GDS are not part of the flows yet, so the layout,
-# timing and deck checks fail on missing files until they are.
+# the whole sign-off of both levels, from RTL: the partition is built and
+# measured, then signed off while the top is built on its views; then the
+# top's sign-off and every own check. Each part runs even when an earlier
+# one failed, and the target fails if any did. SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_FOLD_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 8
 .PHONY: signoff
-signoff: vu_fold-eco oronsay_vu
-	signoff run signoff/vu_fold.toml -j $(NUM_CORES)
-	signoff run signoff/oronsay_vu.toml -j $(NUM_CORES)
-	$(MAKE) --no-print-directory own-checks
+signoff:
+	mkdir -p $(BUILD_DIR)/signoff
+	status=0; \
+	$(MAKE) --no-print-directory vu_fold-latency || status=1; \
+	signoff run signoff/vu_fold.toml -j $(SIGNOFF_FOLD_CORES) $(SIGNOFF_FLAGS) \
+	  > $(BUILD_DIR)/signoff/vu_fold.log 2>&1 & fold=$$!; \
+	$(MAKE) --no-print-directory oronsay_vu || status=1; \
+	wait $$fold || status=1; cat $(BUILD_DIR)/signoff/vu_fold.log; \
+	signoff run signoff/oronsay_vu.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
-# the project's own scripts on the signed-off levels, and the hand-off views
+# the project's own scripts on the signed-off levels, and the hand-off
+# views; every one runs, and the target fails if any did
+OWN_CHECKS = views hold-account flat-timing clock-figures layout-figures ir-combined \
+  scan-sim xstate-sim window-probe
 .PHONY: own-checks
 own-checks:
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory hold-account flat-timing clock-figures layout-figures ir-combined
-	$(MAKE) --no-print-directory scan-sim xstate-sim window-probe
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # sign-off's function checks at both levels: design file, bench and mutants
 SIGNOFF_OUT := $(BUILD_DIR)/signoff

@@ -106,7 +106,7 @@ in SIGNOFF PASS at every level counts as signed off.
 | `make vu_fold-place` | `vu_fold` from RTL through global placement, with its report and picture |
 | `make vu_fold-eco` | `vu_fold` on to its clock tree, routing, GDS and the threshold-voltage ECO |
 | `make oronsay_vu` | the top's partition views, synthesis, floorplan, placement, clock tree, routing, assembled GDS, picture and drop estimate |
-| `make signoff` | both levels, then `signoff run` on each |
+| `make signoff` | both levels from RTL: the partition, its clock-port latency (`make vu_fold-latency`), its sign-off beside the top's build, the top's sign-off, then every own check (`make own-checks`); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make flat-timing clock-figures layout-figures ir-combined` | the project's own figures across both levels (`doc/figures.rst`) |
 | `make scan-sim xstate-sim window-probe` | the netlist simulations (`doc/netsim.rst`) |
 
