@@ -121,6 +121,15 @@ macros.
      - 0
      - 0
      - 8,460
+   * - ``vu_fold-r7``
+     - ``4f599c2``
+     - GDS after ECO, full sign-off (PASS)
+     - +15.2
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 8,450
    * - ``oronsay_vu-r5``
      - ``f1d33c7``, ``vu_fold-r6`` views
      - assembled GDS after ECO, full sign-off (FAIL: electrical, drc)

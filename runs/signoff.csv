@@ -16,15 +16,15 @@ oronsay_vu,timed_endpoints,16000
 oronsay_vu,wire_length_um,343074
 vu_fold,bench_cycles_per_bin,128
 vu_fold,bench_output_latency_cycles,179
-vu_fold,cell_area_um2,8459.64
+vu_fold,cell_area_um2,8449.81
 vu_fold,core_area_um2,16997.7
 vu_fold,die_area_um2,18152.9
 vu_fold,excepted_endpoints,0
 vu_fold,exceptions,2
-vu_fold,hold_slack_ns,0.001593
+vu_fold,hold_slack_ns,0.000709
 vu_fold,period_ns,0.8333
-vu_fold,power_mw,60.0087
-vu_fold,setup_slack_ns,0.004142
+vu_fold,power_mw,60.0119
+vu_fold,setup_slack_ns,0.015194
 vu_fold,synth_cells,61068
 vu_fold,timed_endpoints,23328
-vu_fold,wire_length_um,232625
+vu_fold,wire_length_um,231656
