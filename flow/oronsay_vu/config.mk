@@ -70,6 +70,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY ?= 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+# Repair aims 40 % under the slew limit, at placement and after global
+# routing: the router put window-bus nets of 150 to 270 um on M2 (46
+# ohm/um), and their E1 inputs in the far mouth reached 421 ps against
+# 320 ps in the routed oronsay_vu-r7, 1.32 times what the repair had let
+# stand; those paths keep over 300 ps of setup slack.
+export SLEW_MARGIN = 40
 
 # clock tree
 # Clock wires at M5's resistance, and cube-bank clock pins on buffers of

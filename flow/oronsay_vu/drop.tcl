@@ -1,12 +1,16 @@
-# static drop with the bump map's feed points, after global placement
+# static drop with the bump map's feed points, after global placement or
+# on the routed database
 foreach lib $env(DROP_LIBS) {
   read_liberty $lib
 }
 read_db $env(DROP_ODB)
 read_sdc $env(DROP_ROOT)/constraints/oronsay_vu_func.sdc
 
-# legal places for the cells, in this session only
-detailed_placement
+# legal places for the cells, in this session only, where they are not yet
+# (a globally placed database); a routed one is left as it is
+if {[catch {check_placement} message]} {
+  detailed_placement
+}
 global_connect
 source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # the platform gives M8 and M9 no resistance (PSM-0021); the extraction rules' values

@@ -177,13 +177,17 @@ oronsay_vu-final-run:
 TOP_ECO := $(TOP_BUILD)/eco
 TOP_ECO_HOLD_MARGIN ?= 3
 TOP_ECO_SETUP_MARGIN ?= 0
+# the partition clock pins that the trunk trim brings together, and the
+# least narrowing of their spread that a swap must give
+TOP_TRIM_PINS = u_fold0/clk u_fold1/clk u_fold2/clk u_fold3/clk
+TOP_TRIM_STEP_PS ?= 0.5
 .PHONY: oronsay_vu-eco oronsay_vu-eco-run
 oronsay_vu-eco: oronsay_vu-final
 	$(TOP_STAGE) oronsay_vu-eco $(TOP_BUILD)/stamps/eco \
 	  --input $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS) \
 	    $(TOP_ROOT)/constraints/oronsay_vu_func.sdc $(TOP_FLOW)/eco.tcl \
-	    $(TOP_ROOT)/flow/common/vt_eco.tcl \
-	  --key "$(TOP_ECO_HOLD_MARGIN)" "$(TOP_ECO_SETUP_MARGIN)" \
+	    $(TOP_ROOT)/flow/common/vt_eco.tcl $(TOP_FLOW)/clock_trim.tcl \
+	  --key "$(TOP_ECO_HOLD_MARGIN)" "$(TOP_ECO_SETUP_MARGIN)" "$(TOP_TRIM_PINS)" "$(TOP_TRIM_STEP_PS)" \
 	  --output $(TOP_ECO)/6_eco.odb $(TOP_ECO)/6_eco.gds $(TOP_ECO)/6_eco.v \
 	  -- $(MAKE) --no-print-directory oronsay_vu-eco-run
 
@@ -192,7 +196,8 @@ oronsay_vu-eco-run:
 	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_VIEWS=$(TOP_ABSTRACT) \
 	  ECO_SDC=$(TOP_ROOT)/constraints/oronsay_vu_func.sdc ECO_OUT=$(TOP_ECO) \
 	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN) \
-	  ECO_COMMON=$(TOP_ROOT)/flow/common/vt_eco.tcl \
+	  ECO_COMMON=$(TOP_ROOT)/flow/common/vt_eco.tcl ECO_TRIM=$(TOP_FLOW)/clock_trim.tcl \
+	  TRIM_PINS="$(TOP_TRIM_PINS)" TRIM_STEP_PS=$(TOP_TRIM_STEP_PS) \
 	  openroad -no_init -threads $(TOP_CORES) -exit $(TOP_FLOW)/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_ECO)/eco.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.def $(TOP_ECO)/6_final_route.def
