@@ -148,4 +148,13 @@ macros.
      - 0
      - not run
      - not read
+   * - ``oronsay_vu-r7``
+     - ``4f599c2``, ``vu_fold-r7`` views
+     - assembled GDS after ECO, full sign-off (FAIL: clocks, electrical)
+     - +34.6
+     - 0
+     - +3.2
+     - 0
+     - pass
+     - 2,263
 
