@@ -6,8 +6,8 @@ Hold repair (``repair_timing -hold`` in the flow) inserts
 sits inside a kept module, repair puts the module's path ahead of the name
 (``u_fft.u_stage7/hold9734``), so a buffer is known by its leaf name. The
 figures below come from ``make hold-account`` on the routed databases of
-``vu_fold-r5`` (after its ECO) and ``oronsay_vu-r4``. The release run will
-replace them.
+``vu_fold-r7`` (after its ECO) and ``oronsay_vu-r8`` (after its ECO), built
+at commit ``f53b854``, the commit of the release run.
 
 Each buffer is counted once, its area is that of its master, and the share
 is taken against the area of all cells with a signal pin (macros, fill,
@@ -25,19 +25,15 @@ the partitions are timed through their FF model.
      - Share
      - Limit
    * - ``vu_fold``
-     - 2,204
-     - 160.67
-     - 1.90 %
+     - 2,544
+     - 185.46
+     - 2.19 %
      - 8 %
    * - ``oronsay_vu``
-     - 2,713
-     - 197.78
-     - 9.30 %
+     - 1,596
+     - 117.44
+     - 4.84 %
      - 10 %
-
-The layout figures (Oronsay-VU figures across both levels, section Routed
-figures) count only names that begin with ``hold``. They miss 89 buffers of
-the partition and 529 of the top, and give 1.82 % and 7.49 %.
 
 Partition
 ---------
@@ -49,42 +45,43 @@ Partition
      - Buffers
      - Cause and remedy
    * - window and configuration inputs to the port registers (E3)
-     - 1,274
+     - 1,414
      - The ``-min`` budget of an input is 0 against the mean clock arrival,
        and only an input buffer and a short wire lie between the pin and
        its port register. The register's hold time, the 8 ps of hold
        uncertainty and any lateness of its clock are therefore made up with
-       buffers, about 4.5 for each of the 283 ports. A ``-min`` budget that
+       buffers, about five for each of the 283 ports. A ``-min`` budget that
        credits the E2 register's clock-to-output delay and the channel wire
        would remove most of them, but the specification gives no such
        credit.
    * - scan chain, inside one unit
-     - 327
+     - 382
      - A hop from Q to SI holds no logic, so any skew between two neighbours
-       of a chain beyond the clock-to-output delay is buffered. 257 are in
-       the FFT. Chains stitched in the order of the clock tree's leaves,
-       after the tree is built, would need few.
+       of a chain beyond the clock-to-output delay is buffered. 289 are in
+       the FFT, 58 among the port registers. Chains stitched in the order
+       of the clock tree's leaves, after the tree is built, would need few.
    * - scan chain, from one unit to another
-     - 336
+     - 354
      - As above, where the chain crosses from one clock gate's branch to
-       another (resampler to FFT 91, scorer to FFT 78, resampler and port
-       registers 75). Ending each gated section's segment where the next
-       begins, or a lockup latch at the crossing, would remove them.
-   * - into and out of the register files
-     - 214
-     - 184 are on the FFT's writes into the spectrum buffer. The register
-       files have a typical view only and take twice the derate (0.90
-       early) at every corner. FF views of the register files would let
-       them take the ordinary derate.
+       another (resampler to FFT 119, resampler to port registers 88,
+       scorer to FFT 47). Ending each gated section's segment where the
+       next begins, or a lockup latch at the crossing, would remove them.
+   * - into the register files
+     - 277
+     - 232 are on the FFT's writes into the spectrum buffer and 28 on the
+       FFT's own delay lines. The register files have a typical view only
+       and take twice the derate (0.90 early) at every corner. FF views of
+       the register files would let them take the ordinary derate.
+   * - resampler output to the FFT input register
+     - 82
+     - Registers behind two clock gates, the FFT's clocked after the
+       resampler's.
    * - scan inputs
-     - 28
+     - 31
      - ``scan_in`` to the first flop of a chain, with ``-min`` 0 as for the
        window inputs.
-   * - resampler output to the FFT input register
-     - 20
-     - Registers behind two clock gates.
-   * - ``rst_n`` and ``scan_en``
-     - 5
+   * - ``rst_n``
+     - 4
      - To the reset register at the port, with ``-min`` 0.
 
 Top
@@ -97,45 +94,39 @@ Top
      - Buffers
      - Cause and remedy
    * - scan chain, inside one unit
-     - 980
+     - 636
      - The top's registers sit behind the clock gates of the writer, of
        each ring slot, of the window register, of each distribution and
        capture register and of the selector, and the chains are ordered by
        place after global placement, not by branch. Q to SI holds no logic,
-       so the skew between branches is buffered (writer 270, the four
-       mouths' distribution registers 431, reader 140). Stitching by clock
+       so the skew between branches is buffered (writer 273, reader 123,
+       the four mouths' distribution registers 165). Stitching by clock
        arrival after the tree would remove most of them.
    * - scan chain, from one unit to another
-     - 825
-     - As above across units, mostly among the selector's input registers
-       and the selector (297), from a mouth's capture register into the
-       next mouth's distribution register (233) and from the writer to the
-       reader (119).
-   * - E1 to E2, at the mouths of ``u_fold0`` to ``u_fold3``
-     - 17, 0, 362, 211
-     - Each mouth's distribution registers (E2) wait for their partition
-       and are clocked 78, 22, 42 and 73 ps after the window register (E1)
-       at mouths 0 to 3. E1 stands beside the banks, under mouth 2, and
-       mouths 1 and 3 lie 120 to 140 um from it, so the lateness is
-       buffered at mouths 2 and 3, while the wire of about 260 um to mouth 0
-       covers most of its own. An E1 clock that waits with E2 would remove them.
-   * - inside the reader
-     - 111
-     - Window assembly into E1, across the slot and window clock gates.
+     - 444
+     - As above across units: writer to reader 60, among the selector's
+       input registers and into the selector about 160, and from one
+       mouth's capture or distribution registers into the next mouth's.
    * - into the cube banks
-     - 90
-     - The writer's address and data into the banks, with the banks'
-       typical view and doubled derate, as in the partition.
-   * - ``west_data`` and ``west_first`` to the skid buffer
-     - 90
+     - 290
+     - The writer's address and data into the banks (bank 2 alone 165),
+       with the banks' typical view and doubled derate, as in the
+       partition.
+   * - ``west_data``, ``west_first`` and ``west_valid`` to the skid buffer
+     - 183
      - The west inputs have ``-min`` 0 against the mean clock arrival.
+   * - inside the reader
+     - 28
+     - Window assembly into E1, across the slot and window clock gates.
+   * - E1 to E2, at the mouths
+     - 1 (mouth 2)
+     - With each group root delayed to its partition's registers, E2 is
+       clocked 32.6, 12.6, -17.8 and -3.2 ps after E1 at mouths 0 to 3, and
+       the channel wire from E1 beside the banks covers the difference.
    * - other paths inside the top
-     - 27
-     - Skid buffer 9, capture to the selector's input 6, selector 5,
-       configuration synchroniser 4, reset synchroniser, writer and one
-       partition scan output.
+     - 14
+     - Writer 9, the selector's input registers 3, configuration core 2.
 
 No buffer lies on a path into a partition's window pins (E2 to E3), since
-the partition repairs those paths inside itself. The top is 0.70 points
-under its limit, and two in three of its buffers sit on scan paths, which
-the chain order decides.
+the partition repairs those paths inside itself. Two in three of the top's
+buffers sit on scan paths, which the chain order decides.

@@ -41,7 +41,7 @@ The latency is taken from the ``clk`` pin, with an ideal edge there, to the
 mean over the 2,710 registers of the top that ``clk`` reaches. The
 partitions and the cube banks are macros at this level and do not count.
 
-.. list-table:: Latency from the ``clk`` pin (``oronsay_vu-r4``, ps)
+.. list-table:: Latency from the ``clk`` pin (``oronsay_vu-r8``, ps)
    :header-rows: 1
 
    * - Corner
@@ -49,22 +49,24 @@ partitions and the cube banks are macros at this level and do not count.
      - Earliest register
      - Latest register
    * - SS
-     - 447.7
-     - 366.5
-     - 518.7
+     - 420.3
+     - 393.3
+     - 452.5
    * - TT
-     - 344.1
-     - 277.7
-     - 401.2
+     - 330.4
+     - 310.2
+     - 365.1
    * - FF
-     - 284.8
-     - 227.8
-     - 336.0
+     - 283.3
+     - 267.5
+     - 319.3
 
 Inside the block, the top's tree is balanced to the partition's stated
-clock-port latency of 275, 205 and 164 ps at SS, TT and FF, which the
-routed partition must meet within 20 ps. ``vu_fold-r5`` comes to 250.4,
-186.6 and 150.0 ps, which misses the statement at SS by 24.6 ps.
+clock-port latency of 213, 167 and 143 ps at SS, TT and FF, from a 17 ps
+transition at the partition's ``clk`` pin, which the routed partition must
+meet within 20 ps (specification, section Partition timing). ``make
+vu_fold-latency`` measures ``vu_fold-r7`` at 213.9, 167.4 and 143.6 ps
+(mean over its 5,699 registers and register-file clock pins).
 
 Port budgets
 ------------
@@ -130,7 +132,7 @@ Pins
 Pin places are the centres of the pins in the abstracts, from the lower left
 corner of each level.
 
-.. list-table:: ``oronsay_vu`` (``oronsay_vu-r4``)
+.. list-table:: ``oronsay_vu`` (``oronsay_vu-r8``)
    :header-rows: 1
 
    * - Edge
@@ -163,7 +165,7 @@ corner of each level.
 The abstract obstructs M1 to M9 over the block up to 1.071 um below its
 north edge, so the SoC routes nothing across it.
 
-.. list-table:: ``vu_fold`` (``vu_fold-r5``), 118.368 x 153.360 um
+.. list-table:: ``vu_fold`` (``vu_fold-r7``), 118.368 x 153.360 um
    :header-rows: 1
 
    * - Edge
@@ -202,32 +204,28 @@ Over the cube banks (x 190.30 to 341.42 um, y 116.64 to 176.16 um) the
 lattice is finer, and a coarse bump gives way where it would lie within
 18 um of a fine one.
 
-.. list-table:: Bump map (``oronsay_vu-r4``)
+.. list-table:: Bump map (``oronsay_vu-r8``)
    :header-rows: 1
 
    * - Zone
      - Pitch a rail (um)
      - ``VDD`` bumps
      - ``VSS`` bumps
-   * - block
-     - 34.56
-     - 125
-     - 126
-   * - cube banks
-     - 25.92
-     - 12
-     - 5
+   * - whole block, both zones
+     - 34.56 and 25.92
+     - 137
+     - 131
 
 The drop analysis feeds each bump at every strap of its rail under the pad,
 at the pad's centre and 5.4 um either side, which gives 1,146 feed points
 on ``VDD`` and 1,020 on ``VSS``. ``make oronsay_vu-bumps`` writes the bump
 places and checks the feed points against the sign-off configuration.
 
-The combined drop does not meet the 3.0 % yet. On ``vu_fold-r5`` with
-``oronsay_vu-r3`` it is 3.62 to 3.69 % on ``VDD`` and 4.51 to 4.61 % on
-``VSS``, nearly all of it the partition's own drop of 2.89 % and 3.34 %, and
-it fails in the same way with ``oronsay_vu-r4`` (Oronsay-VU figures across
-both levels, section Routed figures).
+The combined drop, the partition's own drop added to the top's drop at each
+partition, is at most 1.36 % on ``VDD`` and 1.76 % on ``VSS`` against
+3.0 % (``make ir-combined`` on ``vu_fold-r7`` with ``oronsay_vu-r8``: the
+partition 0.84 % on each rail, the top 0.47 to 0.52 % on ``VDD`` and 0.88
+to 0.92 % on ``VSS`` at the four partitions).
 
 Resets
 ------
@@ -328,7 +326,8 @@ the committed constraints into ``build/views/``, one folder a level, and
 fails when an input is missing. The inputs are make variables:
 ``VIEWS_FOLD_ODB`` and ``VIEWS_FOLD_GDS`` (default
 ``build/vu_fold/eco/6_eco.*``), ``VIEWS_TOP_ODB`` and ``VIEWS_TOP_GDS``
-(default ``build/oronsay_vu/results/asap7/oronsay_vu/base/6_final.*``).
+(default ``build/oronsay_vu/eco/6_eco.*``), the databases after each
+level's ECO.
 
 .. list-table::
    :header-rows: 1
@@ -419,14 +418,14 @@ on a GDS without the partition and on a missing model.
      - Run
      - Commit
    * - ``vu_fold``
-     - ``vu_fold-r5``
-     - ``d217e58``
+     - ``vu_fold-r7``
+     - ``f53b854`` (the partition's flow unchanged since ``4f599c2``)
    * - ``oronsay_vu``
-     - ``oronsay_vu-r4``
-     - ``d217e58``
+     - ``oronsay_vu-r8``
+     - ``f53b854``
 
-``make views`` took 4 minutes 15 s on copies of these runs' results, and
-its read-back passed. The views were not read by any tool other than
+``make views`` ran on these runs' databases within ``make own-checks``,
+and its read-back passed. The views were not read by any tool other than
 OpenROAD, OpenSTA and KLayout, the timing models were not compared with
 flat timing of the netlists, and the assembled GDS was not checked for DRC
 or LVS here.

@@ -157,4 +157,13 @@ macros.
      - 0
      - pass
      - 2,263
+   * - ``oronsay_vu-r8``
+     - ``f53b854``, ``vu_fold-r7`` views
+     - assembled GDS after ECO, full sign-off (PASS)
+     - +40.7
+     - 0
+     - +2.2
+     - 0
+     - pass
+     - 2,427
 

@@ -94,4 +94,5 @@ Two misses remain:
 - clocks: the leaf ``clknet_leaf_9_u_reader/window_clk`` (a BUFx16f, 23
   registers and a dummy load) spans 94 um, from x = 186 to 280 um, against
   the 30 um leaf diameter asked of the tree builder, and gives
-  ``u_reader/win_data[34]`` 65.1 ps at TT. Not yet fixed.
+  ``u_reader/win_data[34]`` 65.1 ps at TT. Not fixed in the flow: in
+  ``oronsay_vu-r8`` the same leaf routes to 55.7 ps and passes.

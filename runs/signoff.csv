@@ -1,19 +1,19 @@
 name,figure,value
 oronsay_vu,bench_cycles_per_bin,128
 oronsay_vu,bench_output_latency_cycles,179
-oronsay_vu,cell_area_um2,2263.34
+oronsay_vu,cell_area_um2,2427.05
 oronsay_vu,core_area_um2,176749
 oronsay_vu,die_area_um2,178618
 oronsay_vu,excepted_endpoints,277
 oronsay_vu,exceptions,17
-oronsay_vu,hold_slack_ns,0.003233
+oronsay_vu,hold_slack_ns,0.002182
 oronsay_vu,max_delays_ns,4.8333
 oronsay_vu,period_ns,0.8333
-oronsay_vu,power_mw,347.359
-oronsay_vu,setup_slack_ns,0.03463
+oronsay_vu,power_mw,347.761
+oronsay_vu,setup_slack_ns,0.040726
 oronsay_vu,synth_cells,10440
 oronsay_vu,timed_endpoints,16000
-oronsay_vu,wire_length_um,339011
+oronsay_vu,wire_length_um,340037
 vu_fold,bench_cycles_per_bin,128
 vu_fold,bench_output_latency_cycles,179
 vu_fold,cell_area_um2,8449.81

@@ -12,15 +12,15 @@ CFAR detector, one range bin every 128 cycles of the 1.2 GHz core clock.
 The design is SystemVerilog, implemented on ASAP7 with ORFS synthesis and
 the project's own Tcl stages.
 
-![vu_fold routed](runs/images/vu_fold_route_r6.png)
+![vu_fold routed](runs/images/vu_fold_route_r7.png)
 
-`vu_fold` routed (run `vu_fold-r6`): resampler (green), FFT (yellow) with
+`vu_fold` routed (run `vu_fold-r7`): resampler (green), FFT (yellow) with
 its delay-line register files on the north edge, scorer (cyan) and the
 spectrum buffer's two register files on the east edge (magenta).
 
-![oronsay_vu groups](runs/images/oronsay_vu_groups_r5.png)
+![oronsay_vu groups](runs/images/oronsay_vu_groups_r8.png)
 
-The top (run `oronsay_vu-r5`): the four partitions along the north edge,
+The top (run `oronsay_vu-r8`): the four partitions along the north edge,
 the cube banks at the centre of the band below them, and the clock tree's
 sink groups (banks green, window reader yellow, distribution registers
 cyan, capture registers magenta, skid red, selector dark green, writer
@@ -28,35 +28,47 @@ purple).
 
 ## Status
 
-The design is **not signed off**. `signoff run signoff/vu_fold.toml` ends
-in SIGNOFF PASS on `vu_fold-r6` (commit `748ee71`, shift constraints of
-`f1d33c7`). The top's sign-off on `oronsay_vu-r5` (commit `f1d33c7`) ends
-in SIGNOFF FAIL on electrical (`scan_mode` slew) and drc (M4.W.3 at the
-partitions' register-file vias); every other check passes. Both causes are
-fixed in the committed flow, but the rebuild that carries both fixes
-(`vu_fold-r7` and the top on its views) has not been run to the end, so
-the committed flow is ahead of the last signed runs. `signoff/pending`
-lists both misses.
+Commit `f53b854` is the release commit: the flow of every figure below.
+Built from it, `vu_fold-r7` and `oronsay_vu-r8` are the closure runs.
 
-| Target | Limit | Measured | Run, commit |
+- `vu_fold`: **SIGNOFF PASS** (`vu_fold-r7`, `signoff run
+  signoff/vu_fold.toml --record`), and `signoff run --release` passes too
+  (29 checks).
+- `oronsay_vu`: **SIGNOFF PASS** (`oronsay_vu-r8`, `signoff run
+  signoff/oronsay_vu.toml --record`), on the `vu_fold-r7` views.
+- The project's own checks on the pair: clock figures, combined drop,
+  hold-buffer account, views and their read-back pass except where the
+  table says otherwise; flat timing meets setup and hold in both modes but
+  misses two of the partition's port budgets (below).
+- Release 1.0: one `make signoff SIGNOFF_FLAGS=--record` from a clean clone
+  of `f53b854` with an empty `build/` started at 16:44 UTC; it rebuilt
+  `vu_fold` to the same netlist as `vu_fold-r7` and signed it off (SIGNOFF
+  PASS), and rebuilt the top to the same netlist as `oronsay_vu-r8`. Its
+  record is `runs/release-1.0.rst`. `signoff run --release` passes for
+  `vu_fold`.
+
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `vu_fold-r6` and `oronsay_vu-r5` |
-| Throughput | 128 cycles a bin | 128 cycles a bin | bench `test=workload` in sign-off, `oronsay_vu-r5` |
-| Bench output latency | 200 cycles | 179 cycles | sign-off `bench` and `gatesim`, `oronsay_vu-r5` |
-| Partition setup and hold | 0 ps at every corner | setup +4.1 ps (func SS), hold +1.6 ps (FF) | `vu_fold-r6`, `748ee71` |
-| Top setup and hold | 0 ps at every corner | setup +57.9 ps, hold +1.9 ps | `oronsay_vu-r5`, `f1d33c7` |
-| Clock skew over both levels | 100 ps | routed 105.7 / 99.6 / 106.7 ps at SS / TT / FF (miss at SS and FF); 54.8 / 53.9 / 57.6 ps at the clock-tree stage; top alone 44.4 ps | `make clock-figures` on `vu_fold-r6` with `oronsay_vu-r5` |
-| Insertion delay | 600 ps | at most 544.3 ps at SS (routed) | as above |
-| Clock slew at TT | 60 ps | partition 22.0 ps, top 54.9 ps | sign-off, `vu_fold-r6`, `oronsay_vu-r5` |
-| Port registers from the mean | 41.7 ps | partition 27.1 ps, top 21.6 ps | sign-off, `vu_fold-r6`, `oronsay_vu-r5` |
-| Partitions' mean arrivals | within 10 ps | routed 44.4 ps apart at SS (miss): the west partitions' pins arrive 255 to 259 ps, the east ones 215 to 221 ps; 1.4 ps at the clock-tree stage | as skew |
-| E2 against its partition's mean | 0 within 20 ps | routed -58.3 to +2.2 ps at SS, -55.2 to -10.2 ps at FF (miss in u_fold0 and u_fold1, whose pins are late) | as skew |
-| Partition clock-port latency | stated 213 / 167 / 143 ps, within 20 ps | 215.4 / 168.2 / 144.6 ps in flat timing | `make clock-figures` on `vu_fold-r6` with `oronsay_vu-r5` |
-| Static IR drop | 1.0 % partition, 2.0 % top | partition 0.87 % VDD, 0.88 % VSS; top 1.15 % | sign-off `ir`, `vu_fold-r6`, `oronsay_vu-r5` |
-| Hold buffers | 8 % / 10 % of cell area | top 3.94 % at the clock-tree stage of `oronsay_vu-r5`; routed account not run | layout database |
-| Partition outline | 17,970 to 18,335 um2 | 18,152.9 um2 (118.368 x 153.360 um) | `vu_fold-r6` |
-| Top outline | 176,830 to 180,400 um2 | 178,618.3 um2 (531.792 x 335.880 um) | `oronsay_vu-r5` |
-| Partition size | about 30,000 cells | 61,068 cells at synthesis, TAPS = 2 | `vu_fold-r6` |
+| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `vu_fold-r7`, `oronsay_vu-r8` |
+| Throughput | 128 cycles a bin | 128 cycles a bin | bench `test=workload` in sign-off, `oronsay_vu-r8` |
+| Bench output latency | 200 cycles | 179 cycles | sign-off `bench` and `gatesim`, `oronsay_vu-r8` |
+| Partition setup and hold | 0 ps at every corner | setup +15.2 ps (func SS), hold +0.7 ps (FF) | sign-off, `vu_fold-r7` |
+| Top setup and hold | 0 ps at every corner | setup +40.7 ps (func SS), hold +2.2 ps (FF) | sign-off, `oronsay_vu-r8` |
+| Flat setup and hold, both modes | 0 ps | setup +15.2 ps (func SS), hold +2.2 ps (FF), shift +645.8 / +18.4 ps | `make flat-timing`, `vu_fold-r7` with `oronsay_vu-r8` |
+| Partition input budget, flat | window by 333.3 ps after the mean, not before it | **miss**: `rst_n` of `u_fold0`, `u_fold1`, `u_fold3` at 402.0, 336.7, 342.6 ps (SS); window bits of `u_fold0`, `u_fold2`, `u_fold3` 3.0 to 5.4 ps before the mean (FF) | as above |
+| Clock skew over both levels | 100 ps | 77.0 / 67.6 / 63.0 ps at SS / TT / FF | `make clock-figures`, `vu_fold-r7` with `oronsay_vu-r8` |
+| Insertion delay | 600 ps | at most 537.0 ps (SS) | as above |
+| Partitions' mean arrivals | within 10 ps | 4.2 / 2.1 / 4.6 ps apart | as above |
+| Partition clock-port latency | stated 213 / 167 / 143 ps, within 20 ps | 215.4 to 215.8 / 168.4 to 168.8 / 144.6 to 145.0 ps in flat timing; 213.9 / 167.4 / 143.6 ps alone | as above; `make vu_fold-latency` |
+| E2 against its partition's mean | 0 within 20 ps | -16.1 to +0.5 ps (SS), -17.4 to -6.6 ps (TT), -20.1 to -11.1 ps (FF): **miss by 0.1 ps** in `u_fold2` at FF | `make clock-figures` |
+| Clock slew at TT | 60 ps | partition 21.8 ps, top 55.7 ps | sign-off `clocks`, `vu_fold-r7`, `oronsay_vu-r8` |
+| Port registers from the mean | 41.7 ps | partition 25.8 ps, top 25.5 ps | as above |
+| Static IR drop | 1.0 % partition, 2.0 % top, 3.0 % combined | partition 0.84 % VDD, 0.84 % VSS; top 1.10 % VDD, 1.29 % VSS; combined at most 1.36 % VDD, 1.76 % VSS | sign-off `ir`; `make ir-combined` |
+| Hold buffers | 8 % / 10 % of cell area | partition 2.19 %, top 4.84 % | `make hold-account` |
+| SLVT cells | 28 % | partition 22.2 %, top 14.2 % of cells | `make layout-figures` |
+| Partition outline | 17,970 to 18,335 um2 | 18,152.9 um2 (118.368 x 153.360 um) | `vu_fold-r7` |
+| Top outline | 176,830 to 180,400 um2 | 178,618.3 um2 (531.792 x 335.880 um) | `oronsay_vu-r8` |
+| Partition size | about 30,000 cells | 61,068 cells at synthesis, TAPS = 2 | `vu_fold-r7` |
 
 The partition is about twice the planned size at the smallest resampler
 (two taps). The split 8 x 8 partial products of the FFT's complex
@@ -67,27 +79,31 @@ multipliers and of the resampler account for most of it.
 The RTL was frozen at commit `0f7f131`. Two changes followed, each for a
 failing sign-off check: the assertions of `vu_spectrum_buffer` judge nothing
 before the first reset has acted (top `gatesim` failed at time 0 from random
-starts, `oronsay_vu-r4`; it passes on `oronsay_vu-r5`), and the top's RTL
+starts, `oronsay_vu-r4`; it passes on `oronsay_vu-r5` and `oronsay_vu-r8`), and the top's RTL
 connects the partitions' scan chains (top `equiv` and `rtl` failed on the
-partitions' `scan_in` pins, `oronsay_vu-r4`; both pass on `oronsay_vu-r5`).
+partitions' `scan_in` pins, `oronsay_vu-r4`; both pass on `oronsay_vu-r5`
+and `oronsay_vu-r8`).
 
 ### Open items
 
-- the top's drc: 1,872 M4.W.3 markers at the register-file vias of the
-  partition's mesh (`oronsay_vu-r5`); the grid now has 0.12 um straps,
-  not yet rebuilt
-- the top's electrical: `scan_mode` at 1.48 ns of slew (`oronsay_vu-r5`);
-  fixed in the flow and routed in `oronsay_vu-r6`, not yet signed off
-- the partition trunk's west half arrives 35 to 44 ps after its east half
-  once routed (balanced within 1.4 ps at the clock-tree stage), so skew
-  over both levels misses at SS and FF and E2 misses its partition's mean
-  in u_fold0 and u_fold1 (`oronsay_vu-r5`); cause not yet read
-- not yet run on a routed pair of the closure: flat timing,
-  layout figures, the combined drop, the hand-off views and the hold-buffer
-  account, the scan shift, four-state and window-probe simulations; the
-  figures above marked "clock-tree stage" are estimates
-- the partition's internal skew is 38.6 ps against the 30 ps aimed for
-- release 1.0 has not been built
+- Flat timing (`make flat-timing`, own check, FAIL): the partition's input
+  budget is missed at `rst_n` of `u_fold0`, `u_fold1` and `u_fold3` (402.0,
+  336.7 and 342.6 ps after the mean clock against 333.3 ps at SS: the
+  top's reset pipeline sits beside the banks, up to 200 um from the pin),
+  and by window bits that change 3.0 to 5.4 ps before the mean at FF
+  (budget 0). Setup and hold are met flat in both modes.
+- Clock figures (`make clock-figures`, own check, FAIL by 0.1 ps): E2 of
+  `u_fold2` at FF is 20.1 ps before its partition's mean (limit 20 ps).
+  The mouths' group roots are balanced to the partitions at SS and FF
+  together, and come out 11 to 20 ps early at FF; the same cause gives the
+  window's early change above.
+- The top's clock slew at TT is 55.7 ps against 60 at one straggler leaf
+  of the tree builder (`u_reader/window_clk`, 88 um wide at the clock-tree
+  stage, 65.1 ps in `oronsay_vu-r7`); a split of wide leaves after the tree
+  was written but not routed, so it is not in the flow.
+- The partition's internal skew is 39.2 ps against the 30 ps aimed for.
+- The release run had not ended when these figures were written; its record
+  says how far it got.
 
 ## Tools
 
