@@ -217,6 +217,84 @@ the script fails for the expected reason.
 Routed figures
 --------------
 
+Closure pair: vu_fold-r7 with oronsay_vu-r8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks`` on the routed ``vu_fold-r7`` and ``oronsay_vu-r8``
+(commit ``f53b854``), both signed off. Worst over the four partitions:
+
+.. list-table:: Flat timing (ps)
+   :header-rows: 1
+
+   * - Figure
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - setup WNS
+     - +15.2
+     - +248.9
+     - +645.8
+     - +737.9
+   * - hold WNS
+     - +18.4
+     - +2.2
+     - +18.4
+     - +2.2
+   * - input late margin (budget 333.3 ps; shift scan inputs 5,000 ps)
+     - -68.7
+     - +101.2
+     - +691.8
+     - +794.9
+   * - input early margin (budget 0)
+     - +7.6
+     - -5.4
+     - +7.6
+     - -5.4
+   * - output late margin
+     - +189.4
+     - +333.1
+     - +5,689.5
+     - +5,833.1
+   * - output early margin
+     - +40.3
+     - +4.7
+     - +40.3
+     - +4.7
+   * - E1 to E2 hold
+     - +29.2
+     - +2.2
+     - not timed
+     - not timed
+   * - E2 to E3 hold
+     - +66.8
+     - +8.9
+     - not timed
+     - not timed
+
+The late miss is ``rst_n``: the top's reset pipeline reaches ``u_fold0``,
+``u_fold1`` and ``u_fold3`` 402.0, 336.7 and 342.6 ps after their mean
+clock. The early miss is window bits of ``u_fold0``, ``u_fold2`` and
+``u_fold3`` at FF (-5.1, -5.4, -3.0 ps), whose E2 registers are clocked
+11 to 20 ps before the partition's mean at FF. ``make flat-timing``
+therefore fails.
+
+Clock figures: skew over both levels 77.0 / 67.6 / 63.0 ps at SS / TT /
+FF, insertion 392.8 to 537.0 ps at SS, skew inside each partition 52.3 ps
+at SS (flat, from the top's pin), the partitions' means 4.2 / 2.1 / 4.6
+ps apart, clock-port latency 215.4 to 215.8 / 168.4 to 168.8 / 144.6 to
+145.0 ps against 213 / 167 / 143 stated, E2 from its partition's mean
+-16.1 to +0.5 ps (SS), -17.4 to -6.6 ps (TT) and -20.1 to -11.1 ps (FF).
+``make clock-figures`` fails on E2 of ``u_fold2`` at FF, 0.1 ps beyond the
+20 ps.
+
+Layout figures: 65,055 and 14,773 cells, hold buffers 2.19 % and 4.84 % of
+cell area, SLVT 22.17 % and 14.19 % of cells. Combined drop: at most
+1.358 % on VDD and 1.756 % on VSS, against 3 %.
+
+Earlier routed runs
+~~~~~~~~~~~~~~~~~~~
+
 The scripts were run on the sign-off outputs of the routed ``vu_fold-r5``
 (after its ECO) and of the routed top ``oronsay_vu-r3``, whose tree was
 balanced to views of the same partition layout. Flat instance and net names
