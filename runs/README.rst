@@ -166,4 +166,12 @@ macros.
      - 0
      - pass
      - 2,427
-
+   * - ``release-1.0``
+     - ``f53b854``, clean clone, ``make signoff``
+     - both levels to GDS, full sign-off of each (PASS, PASS)
+     - +15.2 / +40.7
+     - 0 / 0
+     - +0.7 / +2.2
+     - 0 / 0
+     - pass / pass
+     - 8,450 / 2,427

@@ -11,20 +11,59 @@ UTC.
    * - Step
      - Result
    * - ``vu_fold`` from RTL to the ECO's GDS
-     - done; routed netlist equal to ``vu_fold-r7``'s (MD5 of ``6_eco.v``)
+     - done at 17:42 UTC (58 minutes); routed netlist equal to
+       ``vu_fold-r7``'s (MD5 of ``6_eco.v``)
    * - ``make vu_fold-latency``
      - 213.9 / 167.4 / 143.6 ps, as ``vu_fold-r7``
    * - ``signoff run signoff/vu_fold.toml --record``
      - ``SIGNOFF PASS vu_fold: 27 passed; not applicable: lock, frozen,
        antenna, rebuilt, levels, faults, record`` (the clone has no lock
        beside it, so lock was not compared there)
-   * - ``oronsay_vu`` from RTL to the ECO's GDS
-     - done; routed netlist equal to ``oronsay_vu-r8``'s
+   * - ``oronsay_vu`` from RTL to the ECO's GDS, beside the partition's
+       sign-off
+     - done at 18:54 UTC (72 minutes); routed netlist equal to
+       ``oronsay_vu-r8``'s
    * - ``signoff run signoff/oronsay_vu.toml --record``
-     - TOP_RESULT
+     - ``SIGNOFF PASS oronsay_vu: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, faults, record``, at 19:36 UTC
    * - ``make own-checks``
-     - OWN_RESULT
+     - started at 19:36 UTC; the views, their read-back and the hold-buffer
+       account had passed when this record was written, and flat timing
+       was running. The run's end is not recorded here.
 
 ``signoff run --release`` on the same databases in the working tree, where
 the lock is compared: ``vu_fold`` ``SIGNOFF PASS vu_fold: 29 passed``;
-``oronsay_vu`` TOP_RELEASE.
+``oronsay_vu`` ``SIGNOFF PASS oronsay_vu: 30 passed``..
+
+The figures that the release run wrote to ``runs/signoff.csv`` equal,
+figure for figure, those of ``vu_fold-r7`` and ``oronsay_vu-r8`` already
+recorded there, and so do its ir, skew, port-register skew and clock slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``vu_fold``
+     - ``oronsay_vu``
+   * - setup / hold slack
+     - +15.2 / +0.7 ps
+     - +40.7 / +2.2 ps
+   * - static drop
+     - 0.84 %
+     - 1.29 %
+   * - clock skew / port registers / slew at TT
+     - 39.2 / 25.8 / 21.8 ps
+     - 59.2 / 25.5 / 55.7 ps
+   * - power
+     - 60.0 mW
+     - 347.8 mW
+   * - die area
+     - 18,152.9 um2
+     - 178,618.3 um2
+
+The own checks that the release run had not finished were run on the
+same databases as ``vu_fold-r7`` with ``oronsay_vu-r8``
+(``runs/oronsay_vu-r8.rst``): all pass except flat timing (two partition
+port budgets) and the clock figures (E2 of ``u_fold2`` at FF, by 0.1 ps).
+Because of those two, ``make signoff`` exits with a failure even though
+both levels sign off.

@@ -28,24 +28,32 @@ purple).
 
 ## Status
 
-Commit `f53b854` is the release commit: the flow of every figure below.
-Built from it, `vu_fold-r7` and `oronsay_vu-r8` are the closure runs.
+Both levels are **signed off**: `signoff` ends in SIGNOFF PASS at
+`vu_fold` and at `oronsay_vu` on commit `f53b854`, the release commit,
+whose flow made every figure below. Built from it, `vu_fold-r7` and
+`oronsay_vu-r8` are the closure runs, and the release run rebuilt the same
+netlists from a clean clone.
 
 - `vu_fold`: **SIGNOFF PASS** (`vu_fold-r7`, `signoff run
   signoff/vu_fold.toml --record`), and `signoff run --release` passes too
   (29 checks).
 - `oronsay_vu`: **SIGNOFF PASS** (`oronsay_vu-r8`, `signoff run
   signoff/oronsay_vu.toml --record`), on the `vu_fold-r7` views.
-- The project's own checks on the pair: clock figures, combined drop,
-  hold-buffer account, views and their read-back pass except where the
-  table says otherwise; flat timing meets setup and hold in both modes but
-  misses two of the partition's port budgets (below).
+- The project's own checks on the pair: the combined drop, the hold-buffer
+  account, the layout figures, the views and their read-back, the scan
+  shift, four-state and window-probe simulations pass. Flat timing meets
+  setup and hold in both modes but fails on two of the partition's port
+  budgets, and the clock figures fail on one E2 offset by 0.1 ps (Open
+  items).
 - Release 1.0: one `make signoff SIGNOFF_FLAGS=--record` from a clean clone
-  of `f53b854` with an empty `build/` started at 16:44 UTC; it rebuilt
-  `vu_fold` to the same netlist as `vu_fold-r7` and signed it off (SIGNOFF
-  PASS), and rebuilt the top to the same netlist as `oronsay_vu-r8`. Its
-  record is `runs/release-1.0.rst`. `signoff run --release` passes for
-  `vu_fold`.
+  of `f53b854` with an empty `build/`, from 16:44 UTC, rebuilt both levels
+  to the same netlists as `vu_fold-r7` and `oronsay_vu-r8` and ended in
+  **SIGNOFF PASS** at both levels (19:36 UTC), with the same figures
+  (`runs/release-1.0.rst`). `signoff run --release` passes at both levels
+  (29 and 30 checks). The release run's own checks were still running when
+  this was written; on the same databases they fail as listed below, so
+  `make signoff` exits with a failure. The release commit is `f53b854`,
+  tagged `v1.0`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -102,8 +110,8 @@ and `oronsay_vu-r8`).
   stage, 65.1 ps in `oronsay_vu-r7`); a split of wide leaves after the tree
   was written but not routed, so it is not in the flow.
 - The partition's internal skew is 39.2 ps against the 30 ps aimed for.
-- The release run had not ended when these figures were written; its record
-  says how far it got.
+- The release run's own checks had not ended when this was written
+  (`runs/release-1.0.rst`).
 
 ## Tools
 
