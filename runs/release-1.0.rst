@@ -27,9 +27,13 @@ UTC.
      - ``SIGNOFF PASS oronsay_vu: 28 passed; not applicable: lock, frozen,
        antenna, rebuilt, faults, record``, at 19:36 UTC
    * - ``make own-checks``
-     - started at 19:36 UTC; the views, their read-back and the hold-buffer
-       account had passed when this record was written, and flat timing
-       was running. The run's end is not recorded here.
+     - 19:36 to 20:12 UTC: views and read-back, hold-buffer account, layout
+       figures, combined drop, scan shift (9 chains), four-state (RTL and
+       netlist) and window probe (4 cycles) pass; flat timing FAIL (the
+       partition's ``rst_n`` budget at u_fold0/1/3, 402.0 / 336.7 /
+       342.6 ps against 333.3 ps at SS; window bits 3.0 to 5.4 ps before
+       the mean at FF); clock figures FAIL (E2 of ``u_fold2`` at FF
+       -20.1 ps, limit 20 ps)
 
 ``signoff run --release`` on the same databases in the working tree, where
 the lock is compared: ``vu_fold`` ``SIGNOFF PASS vu_fold: 29 passed``;
@@ -61,9 +65,7 @@ recorded there, and so do its ir, skew, port-register skew and clock slew:
      - 18,152.9 um2
      - 178,618.3 um2
 
-The own checks that the release run had not finished were run on the
-same databases as ``vu_fold-r7`` with ``oronsay_vu-r8``
-(``runs/oronsay_vu-r8.rst``): all pass except flat timing (two partition
-port budgets) and the clock figures (E2 of ``u_fold2`` at FF, by 0.1 ps).
-Because of those two, ``make signoff`` exits with a failure even though
-both levels sign off.
+The own checks' figures equal those of ``vu_fold-r7`` with
+``oronsay_vu-r8`` (flat timing's figure files are the same line for line).
+The run took 208 minutes 20 s and ``make signoff`` exited with status 2
+because of the two own checks that fail; both levels sign off.

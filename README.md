@@ -50,9 +50,9 @@ netlists from a clean clone.
   to the same netlists as `vu_fold-r7` and `oronsay_vu-r8` and ended in
   **SIGNOFF PASS** at both levels (19:36 UTC), with the same figures
   (`runs/release-1.0.rst`). `signoff run --release` passes at both levels
-  (29 and 30 checks). The release run's own checks were still running when
-  this was written; on the same databases they fail as listed below, so
-  `make signoff` exits with a failure. The release commit is `f53b854`,
+  (29 and 30 checks). The run took 208 minutes; its own checks fail as
+  listed below (flat timing, clock figures) and pass otherwise, so `make
+  signoff` exits with a failure. The release commit is `f53b854`,
   tagged `v1.0`.
 
 | Target | Limit | Measured | Run |
@@ -110,8 +110,6 @@ and `oronsay_vu-r8`).
   stage, 65.1 ps in `oronsay_vu-r7`); a split of wide leaves after the tree
   was written but not routed, so it is not in the flow.
 - The partition's internal skew is 39.2 ps against the 30 ps aimed for.
-- The release run's own checks had not ended when this was written
-  (`runs/release-1.0.rst`).
 
 ## Tools
 
