@@ -552,7 +552,8 @@ from the inside share.
      - 333.3 ps (40 %)
      - 0
    * - ``rst_n``
-     - top, last stage of the reset pipeline
+     - top, the partition's copy of the reset pipeline's second stage, in
+       the E2 distribution module at the channel mouth
      - partition, reset register
      - 333.3 ps
      - 0
@@ -880,7 +881,11 @@ synchroniser in ``clk``, whose flops both clear without a clock. A reset
 pipeline of three stages follows. The top's logic takes the third stage,
 and the partitions take the second and register it once at their port, so
 every core register leaves reset at the same edge, edge 6 when edge 1 is
-the first edge at which ``rst_n`` is sampled high. ``west_ready`` and
+the first edge at which ``rst_n`` is sampled high. Each partition has a
+second stage of its own, fed from the first stage and placed with its E2
+distribution registers at the channel mouth, so that ``rst_n`` leaves the
+mouth beside the window and meets the partition's input budget; the top's
+logic keeps the shared second stage ahead of its third. ``west_ready`` and
 ``east_valid`` are gated by a register beside each port that copies the
 synchroniser's output, so they fall at the first edge after ``rst_n``
 falls, ahead of the pipeline. A sample taken at that edge is lost in the

@@ -20,7 +20,7 @@ module oronsay_vu (
 );
 
   logic core_reset_n;
-  logic fold_reset_n;
+  logic fold_stage_n;
   logic port_enable;
   logic ring_reset_n;
 
@@ -57,6 +57,7 @@ module oronsay_vu (
   logic [15:0]  window_walk;
   logic [255:0] window_data;
 
+  logic [3:0]        dist_reset_n;
   logic [3:0]        dist_valid;
   logic [3:0][6:0]   dist_chirp;
   logic [3:0][15:0]  dist_walk;
@@ -86,7 +87,7 @@ module oronsay_vu (
     .ring_rst_n   (ring_rst_n),
     .scan_mode    (scan_mode),
     .core_reset_n (core_reset_n),
-    .fold_reset_n (fold_reset_n),
+    .fold_stage_n (fold_stage_n),
     .port_enable  (port_enable),
     .ring_reset_n (ring_reset_n)
   );
@@ -191,17 +192,19 @@ module oronsay_vu (
   // distribution registers and output captures, one set per partition
   for (genvar i = 0; i < 4; i++) begin : g_fold
     vu_window_dist u_dist (
-      .clk       (clk),
-      .reset_n   (core_reset_n),
-      .scan_en   (scan_en),
-      .in_valid  (window_valid),
-      .in_chirp  (window_chirp),
-      .in_walk   (window_walk),
-      .in_data   (window_data),
-      .win_valid (dist_valid[i]),
-      .win_chirp (dist_chirp[i]),
-      .win_walk  (dist_walk[i]),
-      .win_data  (dist_data[i])
+      .clk         (clk),
+      .reset_n     (core_reset_n),
+      .scan_en     (scan_en),
+      .in_reset_n  (fold_stage_n),
+      .in_valid    (window_valid),
+      .in_chirp    (window_chirp),
+      .in_walk     (window_walk),
+      .in_data     (window_data),
+      .win_reset_n (dist_reset_n[i]),
+      .win_valid   (dist_valid[i]),
+      .win_chirp   (dist_chirp[i]),
+      .win_walk    (dist_walk[i]),
+      .win_data    (dist_data[i])
     );
 
     vu_output_capture u_mouth (
@@ -236,7 +239,7 @@ module oronsay_vu (
   // partitions, fold = index - 1
   vu_fold u_fold0 (
     .clk             (clk),
-    .rst_n           (fold_reset_n),
+    .rst_n           (dist_reset_n[0]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:0]),
     .scan_out        (fold_scan_out[0]),
@@ -253,7 +256,7 @@ module oronsay_vu (
 
   vu_fold u_fold1 (
     .clk             (clk),
-    .rst_n           (fold_reset_n),
+    .rst_n           (dist_reset_n[1]),
     .scan_en         (scan_en),
     .scan_in         (fold_scan_out[0]),
     .scan_out        (fold_scan_out[1]),
@@ -270,7 +273,7 @@ module oronsay_vu (
 
   vu_fold u_fold2 (
     .clk             (clk),
-    .rst_n           (fold_reset_n),
+    .rst_n           (dist_reset_n[2]),
     .scan_en         (scan_en),
     .scan_in         (fold_scan_out[1]),
     .scan_out        (fold_scan_out[2]),
@@ -287,7 +290,7 @@ module oronsay_vu (
 
   vu_fold u_fold3 (
     .clk             (clk),
-    .rst_n           (fold_reset_n),
+    .rst_n           (dist_reset_n[3]),
     .scan_en         (scan_en),
     .scan_in         (fold_scan_out[2]),
     .scan_out        (fold_scan_out[3]),

@@ -5,7 +5,7 @@ module vu_reset_ctrl (
   input  logic ring_rst_n,
   input  logic scan_mode,
   output logic core_reset_n,
-  output logic fold_reset_n,
+  output logic fold_stage_n,
   output logic port_enable,
   output logic ring_reset_n
 );
@@ -22,12 +22,16 @@ module vu_reset_ctrl (
   );
 
   // three stages place E0 of chirp 0 of slot 0 at edge 6, and the
-  // partitions take the second stage because their port adds the third
+  // partitions take the second stage because their port adds the third.
+  // Each partition's second stage is a copy in its window distributor at
+  // the channel mouth, fed from the first stage here: one register beside
+  // the banks put rst_n 200 um from the far partition's pin and over its
+  // input budget.
   always_ff @(posedge clk) begin
     core_pipe <= {core_pipe[1:0], core_sync_n};
   end
 
-  assign fold_reset_n = core_pipe[1];
+  assign fold_stage_n = core_pipe[0];
   assign core_reset_n = core_pipe[2];
 
   // ports close one edge after the synchroniser, ahead of the pipeline

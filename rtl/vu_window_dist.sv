@@ -2,10 +2,12 @@ module vu_window_dist (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
+  input  logic         in_reset_n,
   input  logic         in_valid,
   input  logic [6:0]   in_chirp,
   input  logic [15:0]  in_walk,
   input  logic [255:0] in_data,
+  output logic         win_reset_n,
   output logic         win_valid,
   output logic [6:0]   win_chirp,
   output logic [15:0]  win_walk,
@@ -32,6 +34,13 @@ module vu_window_dist (
       win_valid <= in_valid;
       win_chirp <= in_chirp;
     end
+  end
+
+  // the partition's copy of the reset pipeline's second stage, on the
+  // free clock, so that rst_n leaves the mouth beside the window
+  (* keep *)
+  always_ff @(posedge clk) begin
+    win_reset_n <= in_reset_n;
   end
 
   (* keep *)
