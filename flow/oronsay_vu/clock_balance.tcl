@@ -1,12 +1,17 @@
 # Balancing after the tree builder, at the slow and the fast corner. The
 # partitions' registers sit at their pin arrival plus the stated clock-port
 # latency; every group root of the top is delayed until its registers meet
-# them. A delay buffer adds less at the fast corner than the wire that it
-# stands in for, so each count is the one with the smaller of the two
-# corners' misses. First the common chain ahead of the group trunk, then
-# each root, then each clock gate of a gated root.
+# them. A delay buffer adds more at the slow corner, relative to the fast
+# one, than the partitions' trees do (BUFx4 SLVT: 22.6 against 13.8 ps, a
+# ratio of 1.64 where the partitions' latency has 1.49), so a count of one
+# master that meets one corner leaves the other up to 20 ps off, and its
+# 22.6 ps step is coarse. Each delay is therefore a pair of counts of two
+# masters, out of a few whose steps are measured at both corners, with the
+# smallest of the larger miss over the corners. First the common chain
+# ahead of the group trunk, never beyond what any root needs, then each
+# root, then each clock gate of a gated root.
 
-global corners step target
+global corners step target steps
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 set corners {slow fast}
@@ -14,6 +19,8 @@ set stated [dict create slow [expr {$::env(VU_FOLD_LATENCY_SS_PS) * 1e-12}] \
   fast [expr {$::env(VU_FOLD_LATENCY_FF_PS) * 1e-12}]]
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+# masters whose steps are measured; the first is the common chain's
+set delay_names {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_SL BUFx2_ASAP7_75t_R}
 
 proc pin_arrival {iterm corner} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -67,21 +74,51 @@ proc means {iterms} {
   return $found
 }
 
-# the buffer count whose larger miss over the corners is smallest
-proc best_count {needs} {
-  set best 0
+# the most buffers of the common chain's master that stay within the need
+# at every corner
+proc floor_count {needs} {
+  set count 40
+  dict for {corner need} $needs {
+    set count [expr {min($count, int(floor($need / [dict get $::step $corner])))}]
+  }
+  return [expr {max($count, 0)}]
+}
+
+# {master count master count}: two masters' counts, at most 40 buffers in
+# all, whose larger miss over the corners is smallest
+proc best_pair {needs} {
+  set best [list [lindex $::steps 0] 0 [lindex $::steps 0] 0]
   set best_miss ""
-  for {set count 0} {$count < 40} {incr count} {
-    set miss 0
-    dict for {corner need} $needs {
-      set miss [expr {max($miss, abs($need - $count * [dict get $::step $corner]))}]
-    }
-    if {$best_miss eq "" || $miss < $best_miss} {
-      set best $count
-      set best_miss $miss
+  foreach {first first_step} $::steps {
+    foreach {second second_step} $::steps {
+      if {$second <= $first} continue
+      for {set a 0} {$a < 40} {incr a} {
+        for {set b 0} {$a + $b < 40} {incr b} {
+          set miss 0
+          dict for {corner need} $needs {
+            set delay [expr {$a * [dict get $first_step $corner] + $b * [dict get $second_step $corner]}]
+            set miss [expr {max($miss, abs($need - $delay))}]
+          }
+          if {$best_miss eq "" || $miss < $best_miss - 1e-15} {
+            set best [list $first $a $second $b]
+            set best_miss $miss
+          }
+        }
+      }
     }
   }
   return $best
+}
+
+# a pair's delays, in place on a pin
+proc delay_pair {iterm pair} {
+  foreach {master count} $pair {
+    if {$count > 0} { delay_pin $iterm $count $master }
+  }
+}
+
+proc pair_count {pair} {
+  return [expr {[lindex $pair 1] + [lindex $pair 3]}]
 }
 
 proc needs {arrivals} {
@@ -106,16 +143,17 @@ proc root_arrival {root} {
   return $found
 }
 
-# count buffers of delay_master between a pin and the net that drives it
+# count buffers of a master between a pin and the net that drives it
 set ::vu_delays 0
-proc delay_pin {iterm count} {
+proc delay_pin {iterm count {master ""}} {
+  if {$master eq ""} { set master $::delay_master }
   set block [ord::get_db_block]
   set box [[$iterm getInst] getBBox]
   for {set index 0} {$index < $count} {incr index} {
     set net [$iterm getNet]
     set name "clkdelay_$::vu_delays"
     incr ::vu_delays
-    set buffer [odb::dbInst_create $block $::delay_master $name]
+    set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
     $iterm disconnect
@@ -127,6 +165,23 @@ proc delay_pin {iterm count} {
   }
 }
 set ::delay_master $delay_master
+
+# take out the buffer next to a pin that delay_pin put there
+proc undelay_pin {iterm} {
+  set net [$iterm getNet]
+  set buffer ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set buffer [$other getInst] }
+  }
+  if {$buffer eq "" || ![string match clkdelay_* [$buffer getName]]} {
+    error "balance: no delay buffer ahead of [[$iterm getInst] getName]"
+  }
+  set input [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
 
 proc refresh_timing {} {
   global_connect
@@ -151,6 +206,26 @@ dict for {corner time} $step {
   if {$time < 3e-12} { error "balance: a delay buffer moves the $corner arrival by [expr {$time * 1e12}] ps" }
   puts [format "balance: one %s adds %.1f ps at %s" [$delay_master getName] [expr {$time * 1e12}] $corner]
 }
+# the other masters' steps, each measured with one buffer ahead of the first
+set steps [list [$delay_master getName] $step]
+foreach name [lrange $delay_names 1 end] {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "balance: no master $name" }
+  delay_pin [$group_centre findITerm A] 1 $master
+  refresh_timing
+  set trial [root_arrival [lindex $roots 0]]
+  undelay_pin [$group_centre findITerm A]
+  set own [dict map {corner time} $trial { expr {$time - [dict get $after $corner]} }]
+  dict for {corner time} $own {
+    if {$time < 1e-12} { error "balance: one $name moves the $corner arrival by [expr {$time * 1e12}] ps" }
+  }
+  lappend steps $name $own
+  puts [format "balance: one %s adds %.1f ps at slow, %.1f ps at fast (ratio %.2f)" $name \
+    [expr {[dict get $own slow] * 1e12}] [expr {[dict get $own fast] * 1e12}] \
+    [expr {[dict get $own slow] / [dict get $own fast]}]]
+}
+refresh_timing
+set steps [concat {*}[lmap {name own} $steps { list [[ord::get_db] findMaster $name] $own }]]
 
 # partitions' pins to the latest of them
 set pins [lmap pin $folds { means [list $pin] }]
@@ -158,8 +233,8 @@ set latest [dict map {corner time} [lindex $pins 0] {
   tcl::mathfunc::max {*}[lmap arrivals $pins { dict get $arrivals $corner }]
 }]
 foreach pin $folds arrivals $pins {
-  set count [best_count [dict map {corner time} $arrivals { expr {[dict get $latest $corner] - $time} }]]
-  if {$count > 0} { delay_pin $pin $count }
+  set pair [best_pair [dict map {corner time} $arrivals { expr {[dict get $latest $corner] - $time} }]]
+  delay_pair $pin $pair
 }
 refresh_timing
 set target {}
@@ -171,9 +246,9 @@ foreach corner $corners {
     [expr {[dict get $target $corner] * 1e12}]]
 }
 
-# common chain: as long as the root that needs least allows
+# common chain: as long as the root that needs least allows at both corners
 for {set round 0} {$round < 3} {incr round} {
-  set count [tcl::mathfunc::min {*}[lmap root $roots { best_count [needs [root_arrival $root]] }]]
+  set count [tcl::mathfunc::min {*}[lmap root $roots { floor_count [needs [root_arrival $root]] }]]
   if {$count <= 0} break
   delay_pin [$group_centre findITerm A] $count
   refresh_timing
@@ -183,9 +258,9 @@ for {set round 0} {$round < 3} {incr round} {
 for {set round 0} {$round < 3} {incr round} {
   set moved 0
   foreach root $roots {
-    set count [best_count [needs [root_arrival $root]]]
-    if {$count <= 0} continue
-    delay_pin [$root findITerm A] $count
+    set pair [best_pair [needs [root_arrival $root]]]
+    if {[pair_count $pair] <= 0} continue
+    delay_pair [$root findITerm A] $pair
     set moved 1
   }
   if {!$moved} break
@@ -197,9 +272,9 @@ for {set round 0} {$round < 3} {incr round} {
     foreach gate [lindex [sinks_below [[$root findITerm Y] getNet]] 1] {
       set below [lindex [sinks_below [[$gate findITerm GCLK] getNet]] 0]
       if {![llength $below]} continue
-      set count [best_count [needs [means $below]]]
-      if {$count <= 0} continue
-      delay_pin [$gate findITerm CLK] $count
+      set pair [best_pair [needs [means $below]]]
+      if {[pair_count $pair] <= 0} continue
+      delay_pair [$gate findITerm CLK] $pair
       set moved 1
     }
   }

@@ -40,6 +40,11 @@ if {[llength $trim_cells] < 6} { error "clock trim: only [llength $trim_cells] t
 
 lassign [trim_spread $trim_pins] spread figures
 puts [format "clock trim: spread %.1f ps before (%s)" $spread $figures]
+set ::trim_mean_before {}
+foreach scene {slow fast} {
+  set times [lmap pin $trim_pins { trim_arrival $pin $scene }]
+  dict set ::trim_mean_before $scene [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
 set ::trim_swaps 0
 for {set round 0} {$round < 16} {incr round} {
   set best ""
@@ -66,3 +71,79 @@ for {set round 0} {$round < 16} {incr round} {
 }
 lassign [trim_spread $trim_pins] spread figures
 puts [format "clock trim: %d swaps, spread %.1f ps after (%s)" $::trim_swaps $spread $figures]
+
+# The swaps above delay the partitions' pins, and with them the registers
+# inside, while the top's sink groups stay where the balance put them
+# (oronsay_vu-r8: the pins' mean moved 10.1 ps at slow and 3.9 ps at fast,
+# and the mouths' E2 registers came out up to 20.1 ps before their
+# partition's mean at FF). The group trunk's common part (clk_group_delay,
+# the delay chain behind it and clk_group_centre) then follows by the same
+# kind of swap, each time the one that brings its own shift closest to the
+# pins' at both corners, until none comes closer by TRIM_STEP_PS.
+proc trim_mean {pins scene} {
+  set times [lmap pin $pins { trim_arrival $pin $scene }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set follow_pin clk_group_centre/Y
+set follow_cells {}
+foreach name {clk_group_delay clk_group_centre} {
+  set inst [$trim_block findInst $name]
+  if {$inst eq "NULL"} { error "clock trim: no $name" }
+  lappend follow_cells $inst
+}
+# the common delay chain, from clk_group_centre's input back to clk_group_delay
+set net [[[$trim_block findInst clk_group_centre] findITerm A] getNet]
+while 1 {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} break
+  lappend follow_cells $driver
+  set net [[$driver findITerm A] getNet]
+}
+puts "clock trim: [llength $follow_cells] cells on the group trunk's common part"
+
+set follow_need {}
+set follow_start {}
+foreach scene {slow fast} {
+  dict set follow_need $scene [expr {[trim_mean $trim_pins $scene] - [dict get $::trim_mean_before $scene]}]
+  dict set follow_start $scene [trim_arrival $follow_pin $scene]
+}
+proc follow_miss {pin start need} {
+  set miss 0
+  foreach scene {slow fast} {
+    set shift [expr {[trim_arrival $pin $scene] - [dict get $start $scene]}]
+    set miss [expr {max($miss, abs($shift - [dict get $need $scene]))}]
+  }
+  return $miss
+}
+set miss [follow_miss $follow_pin $follow_start $follow_need]
+puts [format "clock trim: the pins moved %.1f ps at slow and %.1f ps at fast; the group trunk follows" \
+  [dict get $follow_need slow] [dict get $follow_need fast]]
+set ::follow_swaps 0
+for {set round 0} {$round < 24} {incr round} {
+  set best ""
+  set best_miss $miss
+  foreach inst $follow_cells {
+    set master [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavour]} continue
+    set target [[ord::get_db] findMaster "$stem[dict get $trim_slower $flavour]"]
+    if {$target eq "NULL"} continue
+    $inst swapMaster $target
+    set trial [follow_miss $follow_pin $follow_start $follow_need]
+    $inst swapMaster $master
+    if {$trial < $best_miss - $::env(TRIM_STEP_PS)} {
+      set best [list $inst $target]
+      set best_miss $trial
+    }
+  }
+  if {$best eq ""} break
+  lassign $best inst target
+  puts "clock trim: [$inst getName] [[$inst getMaster] getName] -> [$target getName]"
+  $inst swapMaster $target
+  incr ::follow_swaps
+  set miss $best_miss
+}
+puts [format "clock trim: %d swaps on the group trunk, %.1f ps from the pins' shift" $::follow_swaps $miss]

@@ -92,6 +92,8 @@ export VU_FOLD_LATENCY_SS_PS = 213
 export VU_FOLD_LATENCY_FF_PS = 143
 # longest net of a trunk run between two repeaters
 export TOP_TRUNK_SPAN_UM = 45
+# widest leaf of the tree builder, split in parallel above it (leaf_split.tcl)
+export TOP_LEAF_SPAN_UM = 45
 # the partition's clock buffers, with leaves of at most 30 um
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 30 \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}

@@ -142,7 +142,7 @@ oronsay_vu-cts: oronsay_vu-place
 	$(TOP_STAGE) oronsay_vu-cts $(TOP_BUILD)/stamps/cts \
 	  --input $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_ABSTRACT)/vu_fold_fast.lib \
 	    $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/clock_plan.tcl \
-	    $(TOP_FLOW)/clock_balance.tcl \
+	    $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/leaf_split.tcl \
 	    $(TOP_ROOT)/flow/common/pre_cts.tcl $(TOP_ROOT)/flow/common/post_cts.tcl \
 	    $(TOP_ROOT)/constraints/oronsay_vu_func.sdc \
 	  --config "$(TOP_CONFIG):$(TOP_GROUPS),clock tree" --key "$(TOP_DONT_USE_LAYOUT)" "$(TOP_CORES)" \
