@@ -1,5 +1,5 @@
-# Post-route trim of the partition trunk (clock_trim.tcl), then the
-# threshold-voltage ECO on the routed top (flow/common/vt_eco.tcl), timed
+# Post-route trim of the partition trunk (clock_trim.tcl), the slew pass
+# (slew_eco.tcl), then the threshold-voltage ECO on the routed top (flow/common/vt_eco.tcl), timed
 # as sign-off times mode func (scan_en held at 0), with the flow's
 # extracted parasitics and the partitions' views.
 
@@ -23,6 +23,7 @@ read_spef -corner slow $env(ECO_SPEF)
 read_spef -corner fast $env(ECO_SPEF)
 
 source $env(ECO_TRIM)
+source $env(ECO_SLEW)
 source $env(ECO_COMMON)
 # sign-off's own extraction judges what is left
 if {$setup < 0 || $hold < 0} {
