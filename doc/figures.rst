@@ -148,12 +148,11 @@ arrival.
 
 The clock-port latency must lie within ``FIGURES_FOLD_LATENCY_TOLERANCE``
 (20 ps) of the stated figure of each corner
-(``FIGURES_FOLD_LATENCY_SS``, ``_TT``, ``_FF``). The defaults of 290, 210
-and 170 ps are the development figures below, and will follow the figure
-that the specification states. The E2 offset must lie between 0 and
-``FIGURES_E2_OFFSET`` (20 ps) at SS, and must not be negative at the
-other corners, because the partition's inputs repair hold against a
-launch no earlier than the mean.
+(``FIGURES_FOLD_LATENCY_SS``, ``_TT``, ``_FF``), whose defaults are the
+213, 167 and 143 ps that the specification states. The specification states no E2 offset, so
+the E2 offset must lie within ``FIGURES_E2_OFFSET`` (20 ps) of zero at
+every corner; the partition's inputs repair hold against a launch no
+earlier than the mean, which flat timing's input early margin judges.
 
 Layout figures
 --------------
@@ -217,11 +216,11 @@ the script fails for the expected reason.
 Routed figures
 --------------
 
-Closure pair: vu_fold-r7 with oronsay_vu-r8
+Closure pair: vu_fold-r7 with oronsay_vu-r9
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make own-checks`` on the routed ``vu_fold-r7`` and ``oronsay_vu-r8``
-(commit ``f53b854``), both signed off. Worst over the four partitions:
+``make own-checks`` on the routed ``vu_fold-r7`` and ``oronsay_vu-r9``
+(commit ``1dcc1f3``), both signed off. Worst over the four partitions:
 
 .. list-table:: Flat timing (ps)
    :header-rows: 1
@@ -233,64 +232,76 @@ Closure pair: vu_fold-r7 with oronsay_vu-r8
      - shift FF
    * - setup WNS
      - +15.2
-     - +248.9
-     - +645.8
-     - +737.9
+     - +254.1
+     - +657.0
+     - +744.0
    * - hold WNS
-     - +18.4
+     - +17.1
      - +2.2
-     - +18.4
+     - +17.1
      - +2.2
    * - input late margin (budget 333.3 ps; shift scan inputs 5,000 ps)
-     - -68.7
-     - +101.2
+     - +28.3
+     - +154.5
      - +691.8
-     - +794.9
+     - +805.6
    * - input early margin (budget 0)
-     - +7.6
-     - -5.4
-     - +7.6
-     - -5.4
+     - +21.3
+     - +1.2
+     - +21.3
+     - +1.2
    * - output late margin
-     - +189.4
-     - +333.1
-     - +5,689.5
-     - +5,833.1
+     - +190.9
+     - +333.3
+     - +5,691.0
+     - +5,833.3
    * - output early margin
-     - +40.3
-     - +4.7
-     - +40.3
-     - +4.7
+     - +30.4
+     - +3.9
+     - +30.4
+     - +3.9
    * - E1 to E2 hold
-     - +29.2
-     - +2.2
+     - +31.6
+     - +6.3
      - not timed
      - not timed
    * - E2 to E3 hold
-     - +66.8
-     - +8.9
+     - +84.0
+     - +21.5
      - not timed
      - not timed
 
-The late miss is ``rst_n``: the top's reset pipeline reaches ``u_fold0``,
-``u_fold1`` and ``u_fold3`` 402.0, 336.7 and 342.6 ps after their mean
-clock. The early miss is window bits of ``u_fold0``, ``u_fold2`` and
-``u_fold3`` at FF (-5.1, -5.4, -3.0 ps), whose E2 registers are clocked
-11 to 20 ps before the partition's mean at FF. ``make flat-timing``
-therefore fails.
+Every budget holds at every partition pin, so ``make flat-timing`` passes.
+``rst_n`` now leaves each partition's own reset register at its channel
+mouth (``oronsay_vu-r8``: 402.0 ps after the mean at ``u_fold0`` from one
+register beside the banks), and the earliest window bit changes 1.2 ps
+after the mean at FF (-5.4 ps in ``oronsay_vu-r8``).
 
-Clock figures: skew over both levels 77.0 / 67.6 / 63.0 ps at SS / TT /
-FF, insertion 392.8 to 537.0 ps at SS, skew inside each partition 52.3 ps
-at SS (flat, from the top's pin), the partitions' means 4.2 / 2.1 / 4.6
-ps apart, clock-port latency 215.4 to 215.8 / 168.4 to 168.8 / 144.6 to
+Clock figures: skew over both levels 56.7 / 46.8 / 49.6 ps at SS / TT /
+FF, insertion 408.0 to 534.5 ps at SS, skew inside each partition 52.3 ps
+at SS (flat, from the top's pin), the partitions' means 4.0 / 2.6 / 4.5 ps
+apart, clock-port latency 215.4 to 215.8 / 168.4 to 168.8 / 144.6 to
 145.0 ps against 213 / 167 / 143 stated, E2 from its partition's mean
--16.1 to +0.5 ps (SS), -17.4 to -6.6 ps (TT) and -20.1 to -11.1 ps (FF).
-``make clock-figures`` fails on E2 of ``u_fold2`` at FF, 0.1 ps beyond the
-20 ps.
+-10.8 to +19.0 ps (SS), -11.8 to +3.1 ps (TT) and -11.7 to -3.2 ps (FF).
+``make clock-figures`` passes; E2 of ``u_fold2`` at SS is the closest to
+its limit, 1.0 ps inside it.
 
-Layout figures: 65,055 and 14,773 cells, hold buffers 2.19 % and 4.84 % of
-cell area, SLVT 22.17 % and 14.19 % of cells. Combined drop: at most
+Layout figures: 65,055 and 14,914 cells, hold buffers 2.19 % and 4.72 % of
+cell area, SLVT 22.17 % and 14.52 % of cells. Combined drop: at most
 1.358 % on VDD and 1.756 % on VSS, against 3 %.
+
+Closure pair: vu_fold-r7 with oronsay_vu-r8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks`` on the routed ``vu_fold-r7`` and ``oronsay_vu-r8``
+(commit ``f53b854``) failed on flat timing and clock figures: ``rst_n``
+reached ``u_fold0``, ``u_fold1`` and ``u_fold3`` 402.0, 336.7 and 342.6 ps
+after their mean clock (budget 333.3 ps), window bits changed 3.0 to 5.4 ps
+before the mean at FF, and E2 of ``u_fold2`` lay 20.1 ps before its
+partition's mean at FF (limit 20). Skew over both levels was 77.0 / 67.6 /
+63.0 ps, insertion at most 537.0 ps, hold buffers 2.19 % and 4.84 %, SLVT
+22.17 % and 14.19 % of cells, combined drop at most 1.358 % VDD and
+1.756 % VSS; every other figure passed.
 
 Earlier routed runs
 ~~~~~~~~~~~~~~~~~~~

@@ -6,8 +6,9 @@ Hold repair (``repair_timing -hold`` in the flow) inserts
 sits inside a kept module, repair puts the module's path ahead of the name
 (``u_fft.u_stage7/hold9734``), so a buffer is known by its leaf name. The
 figures below come from ``make hold-account`` on the routed databases of
-``vu_fold-r7`` (after its ECO) and ``oronsay_vu-r8`` (after its ECO), built
-at commit ``f53b854``, the commit of the release run.
+``vu_fold-r7`` (after its ECO, built at commit ``f53b854`` and rebuilt
+unchanged at ``dcf3222``) and ``oronsay_vu-r9`` (after its ECO, commit
+``1dcc1f3``).
 
 Each buffer is counted once, its area is that of its master, and the share
 is taken against the area of all cells with a signal pin (macros, fill,
@@ -31,8 +32,8 @@ the partitions are timed through their FF model.
      - 8 %
    * - ``oronsay_vu``
      - 1,596
-     - 117.44
-     - 4.84 %
+     - 116.87
+     - 4.72 %
      - 10 %
 
 Partition
@@ -94,38 +95,38 @@ Top
      - Buffers
      - Cause and remedy
    * - scan chain, inside one unit
-     - 636
+     - 646
      - The top's registers sit behind the clock gates of the writer, of
        each ring slot, of the window register, of each distribution and
        capture register and of the selector, and the chains are ordered by
        place after global placement, not by branch. Q to SI holds no logic,
-       so the skew between branches is buffered (writer 273, reader 123,
-       the four mouths' distribution registers 165). Stitching by clock
+       so the skew between branches is buffered. Stitching by clock
        arrival after the tree would remove most of them.
    * - scan chain, from one unit to another
-     - 444
-     - As above across units: writer to reader 60, among the selector's
-       input registers and into the selector about 160, and from one
-       mouth's capture or distribution registers into the next mouth's.
+     - 454
+     - As above across units: among the selector's input registers and
+       into the selector, writer to reader, and from one mouth's capture or
+       distribution registers into the next mouth's.
    * - into the cube banks
-     - 290
-     - The writer's address and data into the banks (bank 2 alone 165),
-       with the banks' typical view and doubled derate, as in the
-       partition.
+     - 250
+     - The writer's address and data into the banks, with the banks'
+       typical view and doubled derate, as in the partition.
    * - ``west_data``, ``west_first`` and ``west_valid`` to the skid buffer
-     - 183
-     - The west inputs have ``-min`` 0 against the mean clock arrival.
-   * - inside the reader
-     - 28
-     - Window assembly into E1, across the slot and window clock gates.
+     - 194
+     - The west inputs have ``-min`` 0 against the mean clock arrival
+       (156, 4 and 34).
    * - E1 to E2, at the mouths
-     - 1 (mouth 2)
+     - 29 (mouth 2)
      - With each group root delayed to its partition's registers, E2 is
-       clocked 32.6, 12.6, -17.8 and -3.2 ps after E1 at mouths 0 to 3, and
-       the channel wire from E1 beside the banks covers the difference.
-   * - other paths inside the top
-     - 14
-     - Writer 9, the selector's input registers 3, configuration core 2.
+       clocked 25.4, 4.8, -9.6 and -2.2 ps after E1 at mouths 0 to 3, and
+       the channel wire from E1 beside the banks covers the difference
+       except at mouth 2.
+   * - inside the reader
+     - 18
+     - Window assembly into E1, across the slot and window clock gates.
+   * - inside the writer
+     - 5
+     - Paths between the writer's own clock gates.
 
 No buffer lies on a path into a partition's window pins (E2 to E3), since
 the partition repairs those paths inside itself. Two in three of the top's

@@ -38,10 +38,10 @@ The port budgets count from the mean arrival of ``clk`` at the top's own
 registers. The SoC must therefore clock the registers that face the block's
 ports at the arrival of ``clk`` at the block's pin plus the latency below.
 The latency is taken from the ``clk`` pin, with an ideal edge there, to the
-mean over the 2,710 registers of the top that ``clk`` reaches. The
+mean over the 2,714 registers of the top that ``clk`` reaches. The
 partitions and the cube banks are macros at this level and do not count.
 
-.. list-table:: Latency from the ``clk`` pin (``oronsay_vu-r8``, ps)
+.. list-table:: Latency from the ``clk`` pin (``oronsay_vu-r9``, ps)
    :header-rows: 1
 
    * - Corner
@@ -49,17 +49,17 @@ partitions and the cube banks are macros at this level and do not count.
      - Earliest register
      - Latest register
    * - SS
-     - 420.3
-     - 393.3
-     - 452.5
+     - 433.7
+     - 415.0
+     - 457.2
    * - TT
-     - 330.4
-     - 310.2
-     - 365.1
+     - 339.8
+     - 325.5
+     - 362.5
    * - FF
-     - 283.3
-     - 267.5
-     - 319.3
+     - 291.0
+     - 278.9
+     - 315.4
 
 Inside the block, the top's tree is balanced to the partition's stated
 clock-port latency of 213, 167 and 143 ps at SS, TT and FF, from a 17 ps
@@ -132,7 +132,7 @@ Pins
 Pin places are the centres of the pins in the abstracts, from the lower left
 corner of each level.
 
-.. list-table:: ``oronsay_vu`` (``oronsay_vu-r8``)
+.. list-table:: ``oronsay_vu`` (``oronsay_vu-r9``)
    :header-rows: 1
 
    * - Edge
@@ -204,7 +204,7 @@ Over the cube banks (x 190.30 to 341.42 um, y 116.64 to 176.16 um) the
 lattice is finer, and a coarse bump gives way where it would lie within
 18 um of a fine one.
 
-.. list-table:: Bump map (``oronsay_vu-r8``)
+.. list-table:: Bump map (``oronsay_vu-r9``)
    :header-rows: 1
 
    * - Zone
@@ -223,7 +223,7 @@ places and checks the feed points against the sign-off configuration.
 
 The combined drop, the partition's own drop added to the top's drop at each
 partition, is at most 1.36 % on ``VDD`` and 1.76 % on ``VSS`` against
-3.0 % (``make ir-combined`` on ``vu_fold-r7`` with ``oronsay_vu-r8``: the
+3.0 % (``make ir-combined`` on ``vu_fold-r7`` with ``oronsay_vu-r9``: the
 partition 0.84 % on each rail, the top 0.47 to 0.52 % on ``VDD`` and 0.88
 to 0.92 % on ``VSS`` at the four partitions).
 
@@ -419,10 +419,10 @@ on a GDS without the partition and on a missing model.
      - Commit
    * - ``vu_fold``
      - ``vu_fold-r7``
-     - ``f53b854`` (the partition's flow unchanged since ``4f599c2``)
+     - ``f53b854``, rebuilt unchanged from an empty ``build/`` at ``dcf3222``
    * - ``oronsay_vu``
-     - ``oronsay_vu-r8``
-     - ``f53b854``
+     - ``oronsay_vu-r9``
+     - ``1dcc1f3``
 
 ``make views`` ran on these runs' databases within ``make own-checks``,
 and its read-back passed. The views were not read by any tool other than

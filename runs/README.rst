@@ -175,3 +175,12 @@ macros.
      - 0 / 0
      - pass / pass
      - 8,450 / 2,427
+   * - ``oronsay_vu-r9``
+     - ``1dcc1f3``, ``vu_fold-r7`` views
+     - assembled GDS after ECO, full sign-off (PASS)
+     - +29.3
+     - 0
+     - +5.2
+     - 0
+     - pass
+     - 2,477

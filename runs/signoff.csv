@@ -1,19 +1,19 @@
 name,figure,value
 oronsay_vu,bench_cycles_per_bin,128
 oronsay_vu,bench_output_latency_cycles,179
-oronsay_vu,cell_area_um2,2427.05
+oronsay_vu,cell_area_um2,2477.42
 oronsay_vu,core_area_um2,176749
 oronsay_vu,die_area_um2,178618
 oronsay_vu,excepted_endpoints,277
 oronsay_vu,exceptions,17
-oronsay_vu,hold_slack_ns,0.002182
+oronsay_vu,hold_slack_ns,0.005192
 oronsay_vu,max_delays_ns,4.8333
 oronsay_vu,period_ns,0.8333
-oronsay_vu,power_mw,347.761
-oronsay_vu,setup_slack_ns,0.040726
-oronsay_vu,synth_cells,10440
-oronsay_vu,timed_endpoints,16000
-oronsay_vu,wire_length_um,340037
+oronsay_vu,power_mw,349.047
+oronsay_vu,setup_slack_ns,0.029327
+oronsay_vu,synth_cells,10448
+oronsay_vu,timed_endpoints,16016
+oronsay_vu,wire_length_um,341917
 vu_fold,bench_cycles_per_bin,128
 vu_fold,bench_output_latency_cycles,179
 vu_fold,cell_area_um2,8449.81

@@ -83,3 +83,17 @@ pair decides whether that margin was needed. The internal skew stays at
 
 .. image:: images/vu_fold_route_r7.png
    :width: 600
+
+Rebuilt on a new machine
+------------------------
+
+The partition's inputs did not change after ``f53b854``, and a new
+machine started with an empty ``build/``. ``make vu_fold-latency`` at
+commit ``dcf3222`` rebuilt it from RTL in 62 minutes (21:14 to 22:16 UTC
+on 23 December, beside other runs), with the same clock-port latency
+(213.9 / 167.4 / 143.6 ps at SS / TT / FF). ``signoff run
+signoff/vu_fold.toml -j 6`` (not recorded, because the figures did not
+change) ended in ``SIGNOFF PASS vu_fold: 29 passed`` with the same figure
+line as before: setup +15.194 ps, hold +0.709 ps, 61,068 cells at
+synthesis, 18,153 um2 of die, 8,449.8 um2 of cells, 231,660 um of wire,
+60.012 mW. The top's runs after ``oronsay_vu-r8`` use these views.

@@ -18,9 +18,9 @@ the project's own Tcl stages.
 its delay-line register files on the north edge, scorer (cyan) and the
 spectrum buffer's two register files on the east edge (magenta).
 
-![oronsay_vu groups](runs/images/oronsay_vu_groups_r8.png)
+![oronsay_vu groups](runs/images/oronsay_vu_groups_r9.png)
 
-The top (run `oronsay_vu-r8`): the four partitions along the north edge,
+The top (run `oronsay_vu-r9`): the four partitions along the north edge,
 the cube banks at the centre of the band below them, and the clock tree's
 sink groups (banks green, window reader yellow, distribution registers
 cyan, capture registers magenta, skid red, selector dark green, writer
@@ -28,54 +28,52 @@ purple).
 
 ## Status
 
-Both levels are **signed off**: `signoff` ends in SIGNOFF PASS at
-`vu_fold` and at `oronsay_vu` on commit `f53b854`, the release commit,
-whose flow made every figure below. Built from it, `vu_fold-r7` and
-`oronsay_vu-r8` are the closure runs, and the release run rebuilt the same
-netlists from a clean clone.
+Both levels are **signed off**, and every own check passes, on commit
+`1dcc1f3`: `vu_fold-r7` (built at `f53b854` and rebuilt unchanged on this
+machine from an empty `build/`) and `oronsay_vu-r9`, built from an empty
+`build/` at `e333e18` with its ECO at `1dcc1f3`. The figures below come
+from these runs.
 
 - `vu_fold`: **SIGNOFF PASS** (`vu_fold-r7`, `signoff run
-  signoff/vu_fold.toml --record`), and `signoff run --release` passes too
+  signoff/vu_fold.toml`), and `signoff run --release` passed on it before
   (29 checks).
-- `oronsay_vu`: **SIGNOFF PASS** (`oronsay_vu-r8`, `signoff run
+- `oronsay_vu`: **SIGNOFF PASS** (`oronsay_vu-r9`, `signoff run
   signoff/oronsay_vu.toml --record`), on the `vu_fold-r7` views.
-- The project's own checks on the pair: the combined drop, the hold-buffer
-  account, the layout figures, the views and their read-back, the scan
-  shift, four-state and window-probe simulations pass. Flat timing meets
-  setup and hold in both modes but fails on two of the partition's port
-  budgets, and the clock figures fail on one E2 offset by 0.1 ps (Open
-  items).
-- Release 1.0: one `make signoff SIGNOFF_FLAGS=--record` from a clean clone
-  of `f53b854` with an empty `build/`, from 16:44 UTC, rebuilt both levels
-  to the same netlists as `vu_fold-r7` and `oronsay_vu-r8` and ended in
-  **SIGNOFF PASS** at both levels (19:36 UTC), with the same figures
-  (`runs/release-1.0.rst`). `signoff run --release` passes at both levels
-  (29 and 30 checks). The run took 208 minutes; its own checks fail as
-  listed below (flat timing, clock figures) and pass otherwise, so `make
-  signoff` exits with a failure. The release commit is `f53b854`,
-  tagged `v1.0`.
+- The project's own checks on the pair (`make own-checks`) all pass: the
+  views and their read-back, the hold-buffer account, flat timing (every
+  partition budget in both modes), the clock figures, the layout figures,
+  the combined drop, and the scan shift, four-state and window-probe
+  simulations.
+- These parts of `make signoff` were run one by one in the working tree
+  (`make vu_fold-latency`, the partition's sign-off, `make oronsay_vu`, the
+  top's sign-off, `make own-checks`), not as one `make signoff` from a
+  clean clone.
+- Release 1.0 (`runs/release-1.0.rst`): `make signoff SIGNOFF_FLAGS=--record`
+  from a clean clone of `f53b854` (tag `v1.0`) signed off both levels, and
+  its own checks failed on flat timing and the clock figures, which
+  `oronsay_vu-r9` fixes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `vu_fold-r7`, `oronsay_vu-r8` |
-| Throughput | 128 cycles a bin | 128 cycles a bin | bench `test=workload` in sign-off, `oronsay_vu-r8` |
-| Bench output latency | 200 cycles | 179 cycles | sign-off `bench` and `gatesim`, `oronsay_vu-r8` |
+| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `vu_fold-r7`, `oronsay_vu-r9` |
+| Throughput | 128 cycles a bin | 128 cycles a bin | bench `test=workload` in sign-off, `oronsay_vu-r9` |
+| Bench output latency | 200 cycles | 179 cycles | sign-off `bench` and `gatesim`, `oronsay_vu-r9` |
 | Partition setup and hold | 0 ps at every corner | setup +15.2 ps (func SS), hold +0.7 ps (FF) | sign-off, `vu_fold-r7` |
-| Top setup and hold | 0 ps at every corner | setup +40.7 ps (func SS), hold +2.2 ps (FF) | sign-off, `oronsay_vu-r8` |
-| Flat setup and hold, both modes | 0 ps | setup +15.2 ps (func SS), hold +2.2 ps (FF), shift +645.8 / +18.4 ps | `make flat-timing`, `vu_fold-r7` with `oronsay_vu-r8` |
-| Partition input budget, flat | window by 333.3 ps after the mean, not before it | **miss**: `rst_n` of `u_fold0`, `u_fold1`, `u_fold3` at 402.0, 336.7, 342.6 ps (SS); window bits of `u_fold0`, `u_fold2`, `u_fold3` 3.0 to 5.4 ps before the mean (FF) | as above |
-| Clock skew over both levels | 100 ps | 77.0 / 67.6 / 63.0 ps at SS / TT / FF | `make clock-figures`, `vu_fold-r7` with `oronsay_vu-r8` |
-| Insertion delay | 600 ps | at most 537.0 ps (SS) | as above |
-| Partitions' mean arrivals | within 10 ps | 4.2 / 2.1 / 4.6 ps apart | as above |
+| Top setup and hold | 0 ps at every corner | setup +29.3 ps (func SS), hold +5.2 ps (FF) | sign-off, `oronsay_vu-r9` |
+| Flat setup and hold, both modes | 0 ps | setup +15.2 ps (func SS), hold +2.2 ps (FF), shift +657.0 / +2.2 ps | `make flat-timing`, `vu_fold-r7` with `oronsay_vu-r9` |
+| Partition input budget, flat | by 333.3 ps after the mean, not before it | +28.3 ps to spare at SS, +1.2 ps at FF (worst over all input pins, `rst_n` included) | as above |
+| Clock skew over both levels | 100 ps | 56.7 / 46.8 / 49.6 ps at SS / TT / FF | `make clock-figures`, `vu_fold-r7` with `oronsay_vu-r9` |
+| Insertion delay | 600 ps | at most 534.5 ps (SS) | as above |
+| Partitions' mean arrivals | within 10 ps | 4.0 / 2.6 / 4.5 ps apart | as above |
 | Partition clock-port latency | stated 213 / 167 / 143 ps, within 20 ps | 215.4 to 215.8 / 168.4 to 168.8 / 144.6 to 145.0 ps in flat timing; 213.9 / 167.4 / 143.6 ps alone | as above; `make vu_fold-latency` |
-| E2 against its partition's mean | 0 within 20 ps | -16.1 to +0.5 ps (SS), -17.4 to -6.6 ps (TT), -20.1 to -11.1 ps (FF): **miss by 0.1 ps** in `u_fold2` at FF | `make clock-figures` |
-| Clock slew at TT | 60 ps | partition 21.8 ps, top 55.7 ps | sign-off `clocks`, `vu_fold-r7`, `oronsay_vu-r8` |
-| Port registers from the mean | 41.7 ps | partition 25.8 ps, top 25.5 ps | as above |
-| Static IR drop | 1.0 % partition, 2.0 % top, 3.0 % combined | partition 0.84 % VDD, 0.84 % VSS; top 1.10 % VDD, 1.29 % VSS; combined at most 1.36 % VDD, 1.76 % VSS | sign-off `ir`; `make ir-combined` |
-| Hold buffers | 8 % / 10 % of cell area | partition 2.19 %, top 4.84 % | `make hold-account` |
-| SLVT cells | 28 % | partition 22.2 %, top 14.2 % of cells | `make layout-figures` |
+| E2 against its partition's mean | 0 within 20 ps | -10.8 to +19.0 ps (SS), -11.8 to +3.1 ps (TT), -11.7 to -3.2 ps (FF) | `make clock-figures` |
+| Clock slew at TT | 60 ps | partition 21.8 ps, top 50.4 ps | sign-off `clocks`, `vu_fold-r7`, `oronsay_vu-r9` |
+| Port registers from the mean | 41.7 ps | partition 25.8 ps, top 18.7 ps | as above |
+| Static IR drop | 1.0 % partition, 2.0 % top, 3.0 % combined | partition 0.84 % VDD, 0.84 % VSS; top 0.98 % VDD, 1.18 % VSS; combined at most 1.36 % VDD, 1.76 % VSS | sign-off `ir`; `make ir-combined` |
+| Hold buffers | 8 % / 10 % of cell area | partition 2.19 %, top 4.72 % | `make hold-account` |
+| SLVT cells | 28 % | partition 22.2 %, top 14.5 % of cells | `make layout-figures` |
 | Partition outline | 17,970 to 18,335 um2 | 18,152.9 um2 (118.368 x 153.360 um) | `vu_fold-r7` |
-| Top outline | 176,830 to 180,400 um2 | 178,618.3 um2 (531.792 x 335.880 um) | `oronsay_vu-r8` |
+| Top outline | 176,830 to 180,400 um2 | 178,618.3 um2 (531.792 x 335.880 um) | `oronsay_vu-r9` |
 | Partition size | about 30,000 cells | 61,068 cells at synthesis, TAPS = 2 | `vu_fold-r7` |
 
 The partition is about twice the planned size at the smallest resampler
@@ -84,32 +82,34 @@ multipliers and of the resampler account for most of it.
 
 ### RTL changes after the freeze
 
-The RTL was frozen at commit `0f7f131`. Two changes followed, each for a
-failing sign-off check: the assertions of `vu_spectrum_buffer` judge nothing
+The RTL was frozen at commit `0f7f131`. Three changes followed, each for a
+failing check: the assertions of `vu_spectrum_buffer` judge nothing
 before the first reset has acted (top `gatesim` failed at time 0 from random
 starts, `oronsay_vu-r4`; it passes on `oronsay_vu-r5` and `oronsay_vu-r8`), and the top's RTL
 connects the partitions' scan chains (top `equiv` and `rtl` failed on the
 partitions' `scan_in` pins, `oronsay_vu-r4`; both pass on `oronsay_vu-r5`
-and `oronsay_vu-r8`).
+and `oronsay_vu-r8`), and each partition's second reset stage is a copy of
+its own in the window distributor at its channel mouth (commit `0adff90`:
+the own check `make flat-timing` failed on `rst_n`, which one register
+beside the banks brought to `u_fold0`, `u_fold1` and `u_fold3` 402.0,
+336.7 and 342.6 ps after their mean clock against the 333.3 ps budget,
+`oronsay_vu-r8` and the release run).
 
 ### Open items
 
-- Flat timing (`make flat-timing`, own check, FAIL): the partition's input
-  budget is missed at `rst_n` of `u_fold0`, `u_fold1` and `u_fold3` (402.0,
-  336.7 and 342.6 ps after the mean clock against 333.3 ps at SS: the
-  top's reset pipeline sits beside the banks, up to 200 um from the pin),
-  and by window bits that change 3.0 to 5.4 ps before the mean at FF
-  (budget 0). Setup and hold are met flat in both modes.
-- Clock figures (`make clock-figures`, own check, FAIL by 0.1 ps): E2 of
-  `u_fold2` at FF is 20.1 ps before its partition's mean (limit 20 ps).
-  The mouths' group roots are balanced to the partitions at SS and FF
-  together, and come out 11 to 20 ps early at FF; the same cause gives the
-  window's early change above.
-- The top's clock slew at TT is 55.7 ps against 60 at one straggler leaf
-  of the tree builder (`u_reader/window_clk`, 88 um wide at the clock-tree
-  stage, 65.1 ps in `oronsay_vu-r7`); a split of wide leaves after the tree
-  was written but not routed, so it is not in the flow.
-- The partition's internal skew is 39.2 ps against the 30 ps aimed for.
+- The partition's internal skew is 39.2 ps against the 30 ps aimed for
+  (`vu_fold-r6` and `vu_fold-r7`); no sign-off or own limit binds it.
+- E2 of `u_fold2` at SS lies +19.0 ps from its partition's mean, 1.0 ps
+  inside the 20 ps limit. The balance cannot meet SS and FF together more
+  closely with buffers alone: every delay master measured adds 1.47 to
+  2.01 times as much at SS as at FF, against 1.49 for the partitions'
+  latency (`runs/oronsay_vu-r9.rst`).
+- The earliest window bit changes 1.2 ps after its partition's mean at FF,
+  against a budget of 0.
+- The top's flow SDC times `scan_out` against a 4,000 ps external delay in
+  one 833.3 ps cycle, so the flow's own setup report after the clock tree
+  shows -3.5 ns on eight `scan_out` ports; sign-off times mode shift with
+  its own constraints and passes.
 
 ## Tools
 
