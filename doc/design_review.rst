@@ -234,9 +234,9 @@ reviewer worked the failing cases below.
      - The statement is measured on the routed partition itself, so its
        error is the transition at the pin only. The clock figures script
        judges skew over both levels at SS, TT and FF.
-     - ``make clock-figures`` on ``vu_fold-r7`` with ``oronsay_vu-r8``
-       (routed): skew 77.0 / 67.6 / 63.0 ps at SS / TT / FF. At the
-       clock-tree stage of ``oronsay_vu-r5`` it was 54.8 / 53.9 / 57.6 ps.
+     - ``make clock-figures`` on ``vu_fold-r7`` with ``oronsay_vu-r9``
+       (routed): skew 56.7 / 46.8 / 49.6 ps at SS / TT / FF (77.0 / 67.6 /
+       63.0 ps with ``oronsay_vu-r8``).
    * - CR-2
      - E2 balanced to the stated latency, not to the partition's measured
        mean, can be 27 ps early at FF, more than the 20 ps allowed, and
@@ -244,11 +244,11 @@ reviewer worked the failing cases below.
      - serious
      - The E2 offset is judged in flat timing against the partition's
        measured mean at every corner, and E2 to E3 hold in flat timing.
-     - ``make clock-figures`` on ``vu_fold-r7`` with ``oronsay_vu-r8``:
-       E2 -16.1 to +0.5 ps at SS, -20.1 to -11.1 ps at FF, a miss by 0.1
-       ps in u_fold2 at FF (open). Flat timing: E2 to E3 hold met, but
-       window bits change 3.0 to 5.4 ps before the mean at FF, against
-       ``-min 0`` (open).
+     - ``make clock-figures`` on ``vu_fold-r7`` with ``oronsay_vu-r9``:
+       E2 -10.8 to +19.0 ps at SS, -11.8 to +3.1 ps at TT, -11.7 to -3.2
+       ps at FF. Flat timing: E2 to E3 hold met, and the earliest window
+       bit changes 1.2 ps after the mean at FF (``oronsay_vu-r8``: E2
+       -20.1 ps and window bits 5.4 ps early at FF).
    * - CR-3
      - One buffer count for SS and FF leaves a residual that grows with
        the delay needed, and a 23 ps step cannot bring the partitions'
@@ -256,17 +256,19 @@ reviewer worked the failing cases below.
      - minor
      - The partition trunk is symmetric, so its pins need no step; the
        clock figures script judges the means' spread.
-     - Routed, ``oronsay_vu-r8`` after its trunk trim: means 4.2 / 2.1 /
-       4.6 ps apart at SS / TT / FF (``make clock-figures``).
+     - Routed, ``oronsay_vu-r9`` after its trunk trim: means 4.0 / 2.6 /
+       4.5 ps apart at SS / TT / FF (``make clock-figures``). The
+       balance's delays are now pairs of two masters' counts, with finer
+       steps than one 23 ps buffer.
    * - CR-4
      - E1 to E2 hold at mouth 2, directly above the banks, needs repair of
        about 270 paths if E2 comes 27 ps late on E1 at FF.
      - minor
      - Hold is repaired in the flow at SS and FF after the balance, and
        the hold-buffer account gives the count of that class.
-     - Sign-off of ``oronsay_vu-r8``: hold +2.2 ps. Flat timing: E1 to E2
-       hold met at every mouth; the hold-buffer account counts one buffer
-       on E1 to E2 (mouth 2).
+     - Sign-off of ``oronsay_vu-r9``: hold +5.2 ps. Flat timing: E1 to E2
+       hold +6.3 ps at FF; the hold-buffer account counts 29 buffers on E1
+       to E2, all at mouth 2.
    * - CR-5
      - The port registers (E3) sit up to 33 ps after the partition's mean,
        so its input hold repair against ``-min 0`` needs about 40 ps on
@@ -281,9 +283,9 @@ reviewer worked the failing cases below.
      - minor
      - The capture registers are judged with every top sink in the skew
        and in flat hold through the partitions' outputs.
-     - Sign-off of ``oronsay_vu-r8`` (hold through the partitions'
-       views) and flat timing on ``vu_fold-r7`` with ``oronsay_vu-r8``:
-       output ``-min`` met at every partition.
+     - Sign-off of ``oronsay_vu-r9`` (hold through the partitions'
+       views) and flat timing on ``vu_fold-r7`` with ``oronsay_vu-r9``:
+       output ``-min`` met at every partition (+3.9 ps at FF).
    * - CR-7
      - The drop is stated for the 32 x 46 register file only; the other
        register files, the logic, the boundary between the levels' drops
@@ -291,8 +293,8 @@ reviewer worked the failing cases below.
      - minor
      - Sign-off's ir at each level and ``make ir-combined`` over both give
        the worst point of each rail.
-     - Sign-off ir: ``vu_fold-r7`` 0.84 % / 0.84 %, ``oronsay_vu-r8``
-       1.10 % / 1.29 %; ``make ir-combined``: at most 1.36 % / 1.76 %.
+     - Sign-off ir: ``vu_fold-r7`` 0.84 % / 0.84 %, ``oronsay_vu-r9``
+       0.98 % / 1.18 %; ``make ir-combined``: at most 1.36 % / 1.76 %.
    * - CR-8
      - E2 sits on a gated root: a ``win_valid`` behind a gate that the
        incoming valid enables could never return to 0.
@@ -300,8 +302,8 @@ reviewer worked the failing cases below.
      - E2's gate opens on its input valid, its own ``win_valid`` or reset,
        so the edge after the last valid word clears ``win_valid``. The
        change moves clock edges only, and the cycle count is unchanged.
-     - Bench runs in sign-off of ``oronsay_vu-r8``; the window probe on the
-       netlists of ``vu_fold-r7`` and ``oronsay_vu-r8``: 4 cycles in every
+     - Bench runs in sign-off of ``oronsay_vu-r9``; the window probe on the
+       netlists of ``vu_fold-r7`` and ``oronsay_vu-r9``: 4 cycles in every
        partition.
    * - CR-9
      - Figures without a derivation: placement against routed latency,

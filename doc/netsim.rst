@@ -326,16 +326,16 @@ Routed netlists
 
 On the closure pair, within ``make own-checks``: ``make scan-sim``,
 ``make xstate-sim`` and ``make window-probe`` ran on the sign-off
-netlists of the routed ``vu_fold-r7`` and ``oronsay_vu-r8`` (commit
-``f53b854``, the four partitions as instances of ``vu_fold-r7``'s
-netlist). All nine chains shift with the lengths and polarities of the
+netlists of the routed ``vu_fold-r7`` and ``oronsay_vu-r9`` (commit
+``1dcc1f3``, the four partitions as instances of ``vu_fold-r7``'s
+netlist), as on ``oronsay_vu-r8`` before. All nine chains shift with the lengths and polarities of the
 chain reports, 3,178 to 3,183 flops for chains 0 to 7 (711 in each partition) and
 89 for the ring chain; every control output and all 55 clock-gate enables
 are known after reset, on the RTL and on the netlist; and the window
 latency is 4 cycles in all four partitions. The bench's output latency
 (179 cycles, the figure that sign-off records) and its throughput (128
 cycles a bin, from ``test=workload``) come from sign-off's ``bench`` and
-``gatesim`` of ``oronsay_vu-r8``; ``gatesim`` passes all twelve tests on
+``gatesim`` of ``oronsay_vu-r9``; ``gatesim`` passes all twelve tests on
 the top's synthesised and final netlists. Its report does not say which
 view of the partitions it links, and that was not read further.
 

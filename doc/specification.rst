@@ -727,15 +727,23 @@ gates, at the centre of its sinks, on the nearest tap. The tree builder
 makes every group's leaves and the trees behind the clock gates, and
 nothing above the roots.
 
-After the tree the partitions' pins are brought to the latest of them, and
-every root is delayed by SLVT BUFx4 buffers until its registers meet the
-partition pins' arrival plus the stated clock-port latency: first a chain
-common to all groups, ahead of the group trunk, then each root, then each
-clock gate below a gated root. A buffer adds about 23 ps at SS and 14 ps
-at FF, less than the trunk wire that it makes up for at FF, so each count
-is the one whose larger miss over SS and FF is smallest. The mouths' gated
-roots carry the distribution registers, which is how E2 meets its
-partition's mean.
+After the tree, a leaf of the tree builder wider than 45 um is split into
+parallel leaves, and the partitions' pins are brought to the latest of
+them. Every root is then delayed until its registers meet the partition
+pins' arrival plus the stated clock-port latency: first a chain of SLVT
+BUFx4 buffers common to all groups, ahead of the group trunk and never
+longer than any root needs, then each root, then each clock gate below a
+gated root. A delay buffer adds more at SS, relative to FF, than the
+partitions' trees do (an SLVT BUFx4 about 23 ps at SS and 14 ps at FF), so
+each root's delay is a pair of counts of two buffer types, out of five
+whose delays are measured at both corners, whose larger miss over SS and
+FF is smallest. The mouths' gated roots carry the distribution registers,
+which is how E2 meets its partition's mean.
+
+After routing, the partition trunk is trimmed by moving its buffers to
+slower threshold-voltage flavours (same footprint) until the four
+partition pins agree, and the common part of the group trunk follows the
+pins' mean shift by the same kind of swap.
 
 Size
 ----
