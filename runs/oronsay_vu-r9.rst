@@ -195,3 +195,15 @@ late at SS at the clock-tree stage, plus the routed wire.
 
 .. image:: images/oronsay_vu_route_r9.png
    :width: 600
+
+make signoff
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once in the working tree at
+commit ``5d9e14c`` (00:28 to 01:50 UTC on 24 December), over the builds of
+``vu_fold-r7`` and this run, whose stages its content stamps kept. Both
+sign-offs and every own check ran again: ``SIGNOFF PASS vu_fold: 28
+passed`` and ``SIGNOFF PASS oronsay_vu: 29 passed`` (``record`` not
+applicable, the figures written to ``runs/signoff.csv`` unchanged), no own
+check failed, and the command exited with 0. It was not run from a clean
+clone.

@@ -44,10 +44,15 @@ from these runs.
   partition budget in both modes), the clock figures, the layout figures,
   the combined drop, and the scan shift, four-state and window-probe
   simulations.
-- These parts of `make signoff` were run one by one in the working tree
-  (`make vu_fold-latency`, the partition's sign-off, `make oronsay_vu`, the
-  top's sign-off, `make own-checks`), not as one `make signoff` from a
-  clean clone.
+- These parts of `make signoff` were first run one by one from an empty
+  `build/` (`make vu_fold-latency`, the partition's sign-off, `make
+  oronsay_vu`, the top's sign-off, `make own-checks`). Then `make signoff
+  SIGNOFF_FLAGS=--record` ran once in the working tree at commit `5d9e14c`
+  over those builds (00:28 to 01:50 UTC, 24 December; every stage kept by
+  its content stamps, both sign-offs and every own check run again): SIGNOFF
+  PASS at both levels, every own check passed, exit status 0. It was not
+  run from a clean clone, which rebuilds both levels (208 minutes for the
+  release run).
 - Release 1.0 (`runs/release-1.0.rst`): `make signoff SIGNOFF_FLAGS=--record`
   from a clean clone of `f53b854` (tag `v1.0`) signed off both levels, and
   its own checks failed on flat timing and the clock figures, which
