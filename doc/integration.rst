@@ -397,7 +397,9 @@ writes ``build/views/readback.txt``:
   pins of the abstract and of every model compared, the level linked in a
   frame of its own ports, the mode ``func`` constraints and the budget
   fragment read on that frame, and one setup and one hold query at each
-  corner,
+  corner; then, with the frame's clock propagated, the arrival at the
+  worst output through the model's clock-to-output arc at each corner,
+  which must fall from SS to TT to FF,
 - each netlist in OpenSTA, linked on the kit's Liberty (the top's on the
   partition's models), with the mode ``shift`` constraints, the SPEF of
   each corner with every loaded driver annotated, and one query a corner,
@@ -409,7 +411,29 @@ writes ``build/views/readback.txt``:
 The slacks in the read-back report only show that the views time. The
 frame's clocks are ideal, so its slacks are not those of the block.
 ``make views-fails`` shows the read-back failing on an abstract cut in half,
-on a GDS without the partition and on a missing model.
+on a GDS without the partition, on a missing model, and on a fast model
+that holds the slow corner's delays (the SS model under the FF library's
+name).
+
+Each model is written in an OpenROAD session of its own, with only its
+corner's Liberty loaded (``flow/oronsay_vu/abstract.tcl`` for the
+partition, ``flow/views/top_model.tcl`` for the top). With several corners
+loaded in one session, ``write_timing_model`` gives the fast model the slow
+corner's clock-to-output, which hides hold misses at the level above; the
+corner-order item of the read-back catches that case. On the views of
+``vu_fold-r7`` and ``oronsay_vu-r9`` the arrivals were 508.3 / 362.6 /
+287.2 ps at ``vu_fold/out_spec[14]`` and 749.9 / 606.8 / 531.4 ps at
+``oronsay_vu/scan_out[7]`` at SS / TT / FF.
+
+With ideal clocks, OpenSTA takes the SS model's ``max_clock_tree_path``
+(252.6 ps for ``vu_fold-r7``, the first model read) off the partition's
+clock-to-output arcs at every corner, not each corner's own: in the
+read-back frame, ``out_spec[13]`` arrived at 150.7 ps at SS and -11.3 ps at
+FF with the ideal clock, against 403.3 and 241.3 ps through the arc once
+the clock is propagated. Sign-off, flat timing and the top's flow after
+its clock tree time propagated clocks. The top's placement stages time the
+partitions with ideal clocks and repair no hold there, so they see the
+partitions' outputs up to 81.5 ps (252.6 less 171.1 ps) early at FF.
 
 .. list-table:: Runs behind the current views
    :header-rows: 1

@@ -138,4 +138,32 @@ foreach corner $corners {
   }
   judge liberty_${level}_$corner 1 [format "read %s (%s) and timed %s through it at %s" $model $library $frame_name $corner]
 }
+
+# each model must carry its own corner's delays: one written with several
+# corners loaded in its session takes the slow corner's clock-to-output at
+# the fast corner too, which hides hold misses at the level above. The
+# latest arrival at the worst output, through the model's clock-to-output
+# arc from the clock port's driving cell, must fall from SS to TT to FF.
+# Clocks are propagated for this query: with ideal clocks OpenSTA takes the
+# first model's max_clock_tree_path off the arcs at every corner.
+set_propagated_clock [all_clocks]
+set output_end [find_timing_paths -scenes SS -path_delay max -to [all_outputs]]
+if {![llength $output_end]} { fail "$level: no path to an output at SS" }
+set output_port [get_full_name [get_property [lindex $output_end 0] endpoint]]
+set arrivals {}
+foreach corner $corners {
+  set ends [find_timing_paths -scenes $corner -path_delay max -to [get_ports $output_port]]
+  if {![llength $ends]} { fail "$level: no path to $output_port at $corner" }
+  set arrival ""
+  foreach point [get_property [lindex $ends 0] points] {
+    if {[get_full_name [get_property $point pin]] eq "u_view/$output_port"} { set arrival [get_property $point arrival] }
+  }
+  if {![string is double -strict $arrival]} { fail "$level: the path to $output_port at $corner does not start at u_view/$output_port" }
+  figure output_arrival_${level}_${corner}_ps $arrival
+  lappend arrivals $arrival
+}
+lassign $arrivals slow typical fast
+judge corner_order_$level [expr {$slow > $typical && $typical > $fast}] \
+  [format "arrival at %s/%s with a propagated clock: %.1f / %.1f / %.1f ps at SS / TT / FF (must fall from SS to FF)" \
+    $level $output_port $slow $typical $fast]
 puts "FIGURES COMPLETE"

@@ -141,8 +141,9 @@ views-readback:
 	cat $(foreach part,vu_fold_model oronsay_vu_model vu_fold_netlist oronsay_vu_netlist gds,$(VIEWS_READBACK)/$(part)/figures.txt) \
 	  > $(VIEWS_OUT)/readback.txt
 
-# fails on a truncated abstract, on an assembled GDS without the partition
-# and on a Liberty view that is absent
+# fails on a truncated abstract, on an assembled GDS without the partition,
+# on a Liberty view that is absent, and on a fast model that holds the slow
+# corner's delays
 VIEWS_BROKEN = $(VIEWS_WORK)/broken
 views-fails:
 	rm -rf $(VIEWS_BROKEN)
@@ -160,6 +161,11 @@ views-fails:
 	  READBACK_MODEL_TT=$(VIEWS_BROKEN)/absent.lib \
 	  $(VIEWS_RUN) --out $(VIEWS_BROKEN)/absent -- $(VIEWS_OPENROAD) flow/views/readback_model.tcl > $(VIEWS_BROKEN)/absent.txt
 	grep -q "CHECK FAIL input no file $(VIEWS_BROKEN)/absent.lib" $(VIEWS_BROKEN)/absent.txt
+	sed '1s/^library (vu_fold_slow)/library (vu_fold_fast)/' $(VIEWS_FOLD_OUT)/vu_fold_SS.lib > $(VIEWS_BROKEN)/vu_fold_FF.lib
+	! $(call views_model_env,vu_fold,$(VIEWS_FOLD_OUT)/vu_fold.lef,$(VIEWS_FOLD_OUT)/vu_fold) \
+	  READBACK_MODEL_FF=$(VIEWS_BROKEN)/vu_fold_FF.lib \
+	  $(VIEWS_RUN) --out $(VIEWS_BROKEN)/slow_fast -- $(VIEWS_OPENROAD) flow/views/readback_model.tcl > $(VIEWS_BROKEN)/slow_fast.txt
+	grep -q "CHECK FAIL corner_order_vu_fold" $(VIEWS_BROKEN)/slow_fast.txt
 
 # hold buffers of each level by path class, at the corner where hold is
 # worst; the top sees its partitions through their new Liberty
