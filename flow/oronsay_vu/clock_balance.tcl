@@ -11,7 +11,7 @@
 # ahead of the group trunk, never beyond what any root needs, then each
 # root, then each clock gate of a gated root.
 
-global corners step target steps
+global corners step target steps pair_rank
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 set corners {slow fast}
@@ -91,7 +91,7 @@ proc best_pair {needs} {
   set best_miss ""
   foreach {first first_step} $::steps {
     foreach {second second_step} $::steps {
-      if {$second <= $first} continue
+      if {[dict get $::pair_rank $second] <= [dict get $::pair_rank $first]} continue
       for {set a 0} {$a < 40} {incr a} {
         for {set b 0} {$a + $b < 40} {incr b} {
           set miss 0
@@ -226,6 +226,19 @@ foreach name [lrange $delay_names 1 end] {
 }
 refresh_timing
 set steps [concat {*}[lmap {name own} $steps { list [[ord::get_db] findMaster $name] $own }]]
+# Each unordered pair of masters is tried once, the one of lower rank in
+# this fixed order first; the order decides between pairs of equal miss.
+# Ranking the masters' handle strings instead, which follow memory
+# addresses, gave a different tree whenever the process environment
+# changed. This order is the one that the handles gave in the signed-off
+# build (release-1.1), whose tree it reproduces.
+set pair_order {BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R}
+set pair_rank {}
+foreach {master own} $steps {
+  set rank [lsearch -exact $pair_order [$master getName]]
+  if {$rank < 0} { error "balance: [$master getName] has no place in the pair order" }
+  dict set pair_rank $master $rank
+}
 
 # partitions' pins to the latest of them
 set pins [lmap pin $folds { means [list $pin] }]
