@@ -230,9 +230,11 @@ set steps [concat {*}[lmap {name own} $steps { list [[ord::get_db] findMaster $n
 # this fixed order first; the order decides between pairs of equal miss.
 # Ranking the masters' handle strings instead, which follow memory
 # addresses, gave a different tree whenever the process environment
-# changed. This order is the one that the handles gave in the signed-off
-# build (release-1.1), whose tree it reproduces.
-set pair_order {BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R}
+# changed: oronsay_vu-r9 (signed off) had 191 delay buffers, and the same
+# placement under a clean clone's minimal environment 188, with two clock
+# pins 0.2 ps over sign-off's 60 ps slew limit at TT. This order is the one
+# that the handles gave in oronsay_vu-r9, whose tree it reproduces.
+set pair_order {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R}
 set pair_rank {}
 foreach {master own} $steps {
   set rank [lsearch -exact $pair_order [$master getName]]
