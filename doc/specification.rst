@@ -737,8 +737,9 @@ gated root. A delay buffer adds more at SS, relative to FF, than the
 partitions' trees do (an SLVT BUFx4 about 23 ps at SS and 14 ps at FF), so
 each root's delay is a pair of counts of two buffer types, out of five
 whose delays are measured at both corners, whose larger miss over SS and
-FF is smallest. The mouths' gated roots carry the distribution registers,
-which is how E2 meets its partition's mean.
+FF is smallest, pairs of equal miss decided by a fixed order of the five
+types. The mouths' gated roots carry the distribution registers, which is
+how E2 meets its partition's mean.
 
 After routing, the partition trunk is trimmed by moving its buffers to
 slower threshold-voltage flavours (same footprint) until the four

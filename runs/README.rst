@@ -184,3 +184,23 @@ macros.
      - 0
      - pass
      - 2,477
+   * - ``release-1.1`` (first part)
+     - ``340109d``, clean clone, ``make signoff``
+     - both levels to GDS; top clock tree differed from ``oronsay_vu-r9``'s
+       (PASS, FAIL: clocks, slew 60.16 ps at TT); stopped in the top's drc
+     - +15.2 / not read
+     - 0 / not read
+     - +0.7 / not read
+     - 0 / not read
+     - pass / not run
+     - 8,450 / not read
+   * - ``release-1.1``
+     - ``56a79a0``, the same clone, ``make signoff``
+     - top rebuilt from its clock tree, routed netlist equal to
+       ``oronsay_vu-r9``'s; full sign-off of each (PASS, PASS)
+     - +15.2 / +29.3
+     - 0 / 0
+     - +0.7 / +5.2
+     - 0 / 0
+     - pass / pass
+     - 8,450 / 2,477

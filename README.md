@@ -28,31 +28,26 @@ purple).
 
 ## Status
 
-Both levels are **signed off**, and every own check passes, on commit
-`1dcc1f3`: `vu_fold-r7` (built at `f53b854` and rebuilt unchanged on this
-machine from an empty `build/`) and `oronsay_vu-r9`, built from an empty
-`build/` at `e333e18` with its ECO at `1dcc1f3`. The figures below come
-from these runs.
+Both levels are **signed off**, and every own check passes, on the
+layouts `vu_fold-r7` and `oronsay_vu-r9`, which `make` rebuilds from the
+current code file for file. The figures below come from these runs.
 
-- `vu_fold`: **SIGNOFF PASS** (`vu_fold-r7`, `signoff run
-  signoff/vu_fold.toml`), and `signoff run --release` passed on it before
-  (29 checks).
-- `oronsay_vu`: **SIGNOFF PASS** (`oronsay_vu-r9`, `signoff run
-  signoff/oronsay_vu.toml --record`), on the `vu_fold-r7` views.
-- The project's own checks on the pair (`make own-checks`) all pass: the
-  views and their read-back, the hold-buffer account, flat timing (every
-  partition budget in both modes), the clock figures, the layout figures,
-  the combined drop, and the scan shift, four-state and window-probe
-  simulations.
-- These parts of `make signoff` were first run one by one from an empty
-  `build/` (`make vu_fold-latency`, the partition's sign-off, `make
-  oronsay_vu`, the top's sign-off, `make own-checks`). Then `make signoff
-  SIGNOFF_FLAGS=--record` ran once in the working tree at commit `5d9e14c`
-  over those builds (00:28 to 01:50 UTC, 24 December; every stage kept by
-  its content stamps, both sign-offs and every own check run again): SIGNOFF
-  PASS at both levels, every own check passed, exit status 0. It was not
-  run from a clean clone, which rebuilds both levels (208 minutes for the
-  release run).
+- Release 1.1 (`runs/release-1.1.rst`): `make signoff SIGNOFF_FLAGS=--record`
+  in a clean clone with an empty `HOME` and a minimal environment.
+  RELEASE_LINE
+- The first part of that run, at `340109d`, rebuilt `vu_fold-r7` and the
+  top up to placement file for file, but its top clock tree differed from
+  `oronsay_vu-r9`'s and failed sign-off's clock slew (60.16 ps at TT on two
+  pins, limit 60): the balance ranked its delay masters by their handle
+  strings, which follow memory addresses and so the process environment.
+  They now have a fixed order, `oronsay_vu-r9`'s, and the clock-tree stage
+  gives `oronsay_vu-r9`'s database byte for byte under both environments.
+- `signoff run --release` on `vu_fold-r7` and `oronsay_vu-r9` in the working
+  tree, where the specification's locked limits are compared (`signoff
+  1.6d`, 24 December): `SIGNOFF PASS vu_fold: 29 passed` and `SIGNOFF PASS
+  oronsay_vu: 30 passed`.
+- `.ci/run` passed on a clean clone of `56a79a0` with an empty `HOME` (30
+  minutes).
 - Release 1.0 (`runs/release-1.0.rst`): `make signoff SIGNOFF_FLAGS=--record`
   from a clean clone of `f53b854` (tag `v1.0`) signed off both levels, and
   its own checks failed on flat timing and the clock figures, which
@@ -102,6 +97,11 @@ beside the banks brought to `u_fold0`, `u_fold1` and `u_fold3` 402.0,
 
 ### Open items
 
+- Release 1.1 ran in two parts in one clean clone: every stage up to the
+  top's placement was built from an empty `build/` at `340109d`, and kept
+  by its content stamp at `56a79a0`, whose changes touch only the top's
+  clock balance. One run from an empty `build/` at `56a79a0` was not made
+  (about 3.5 hours).
 - The partition's internal skew is 39.2 ps against the 30 ps aimed for
   (`vu_fold-r6` and `vu_fold-r7`); no sign-off or own limit binds it.
 - E2 of `u_fold2` at SS lies +19.0 ps from its partition's mean, 1.0 ps
