@@ -86,7 +86,13 @@ everything after it ran again, as did both sign-offs and every own check.
        antenna, rebuilt, faults, record`` (figures: setup_slack_ns=0.029327
        hold_slack_ns=0.005192 power_mw=349.05 cell_area_um2=2477.4)
    * - ``make own-checks``
-     - OWN_CHECKS
+     - 07:35 to 08:01 UTC: views and read-back (corner order included),
+       hold-buffer account, flat timing, clock figures, layout figures,
+       combined drop, scan shift, four-state and window probe all pass;
+       ``make signoff`` exited with status 0 at 08:01 UTC. The figure files
+       of flat timing, clock figures, layout figures and combined drop equal
+       those of the working tree's run on ``vu_fold-r7`` with
+       ``oronsay_vu-r9`` line for line, apart from the session times
 
 The figures that both sign-offs wrote to ``runs/signoff.csv`` equal those
 already recorded there for ``vu_fold-r7`` and ``oronsay_vu-r9`` (the file

@@ -34,7 +34,13 @@ current code file for file. The figures below come from these runs.
 
 - Release 1.1 (`runs/release-1.1.rst`): `make signoff SIGNOFF_FLAGS=--record`
   in a clean clone with an empty `HOME` and a minimal environment.
-  RELEASE_LINE
+  At commit `56a79a0` (in two parts, see the open items), 05:47 to 08:01
+  UTC on 24 December: `SIGNOFF PASS vu_fold: 27 passed` and `SIGNOFF PASS
+  oronsay_vu: 28 passed` (lock not applicable in a clone without the
+  locked limits beside it), every own check passed, exit status 0. Both
+  routed netlists have the MD5 of `vu_fold-r7`'s and `oronsay_vu-r9`'s,
+  and the figures of both sign-offs, flat timing, the clock figures, the
+  layout figures and the combined drop equal theirs.
 - The first part of that run, at `340109d`, rebuilt `vu_fold-r7` and the
   top up to placement file for file, but its top clock tree differed from
   `oronsay_vu-r9`'s and failed sign-off's clock slew (60.16 ps at TT on two
