@@ -29,8 +29,9 @@ purple).
 ## Status
 
 Both levels are **signed off**, and every own check passes, on the
-layouts `vu_fold-r7` and `oronsay_vu-r9`, which `make` rebuilds from the
-current code file for file. The figures below come from these runs.
+layouts `vu_fold-r7` and `oronsay_vu-r9`, whose routed netlists `make
+signoff` rebuilt from the current code with equal MD5 in release 1.1. The
+figures below come from these runs.
 
 - Release 1.1 (`runs/release-1.1.rst`): `make signoff SIGNOFF_FLAGS=--record`
   in a clean clone with an empty `HOME` and a minimal environment.
