@@ -370,7 +370,17 @@ the resampler's output bound no FFT word overflows, and the model checks
 every width. Outside that bound the words wrap. The 64-entry delay line is a
 ``fakeregfile_64x64`` (44 bits used) and the 32-entry line a
 ``fakeregfile_32x46``. A delay-line memory reads the entry after the one
-that it writes, so a read and a write never share an address. The output
+that it writes, so a read and a write never share an address.
+
+The delay lines of 16, 8 and 4 words are register rings. A ring of depth D
+has D - 1 rows, written in turn by a one-hot pointer that advances on every
+FFT clock edge, and an output register. The row written at an edge is read
+into the output register at the same edge, so a word leaves exactly D
+cycles after it entered. Each row has a clock gate of its own, open only on
+the edge that writes the row, so a ring clocks one row and its output
+register in a cycle where a shift register clocks all D words. The pointer
+restarts at row 0 in reset, while every row gate is open. The lines of 2
+and 1 words are shift registers. The output
 X[k] (28-bit I and Q) leaves in bit-reversed order of k.
 
 Scorer

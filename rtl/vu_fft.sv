@@ -1,6 +1,7 @@
 module vu_fft (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               in_valid,
   input  logic [6:0]         in_index,
   input  logic signed [20:0] in_i,
@@ -74,29 +75,31 @@ module vu_fft (
 
   // radix-4 step 1
   vu_fft_stage #(.WIDTH(21), .DEPTH(64), .ROTATE(1'b0), .SWAP(1'b1)) u_stage1 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .valid_in   (input_valid),
-    .index_in   (input_index),
-    .data_i_in  (input_i),
-    .data_q_in  (input_q),
-    .valid_out  (valid1),
-    .index_out  (index1),
-    .data_i_out (data1_i),
-    .data_q_out (data1_q)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .valid_in    (input_valid),
+    .index_in    (input_index),
+    .data_i_in   (input_i),
+    .data_q_in   (input_q),
+    .valid_out   (valid1),
+    .index_out   (index1),
+    .data_i_out  (data1_i),
+    .data_q_out  (data1_q)
   );
 
   vu_fft_stage #(.WIDTH(22), .DEPTH(32), .ROTATE(1'b1), .SWAP(1'b0)) u_stage2 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .valid_in   (valid1),
-    .index_in   (index1),
-    .data_i_in  (data1_i),
-    .data_q_in  (data1_q),
-    .valid_out  (valid2),
-    .index_out  (index2),
-    .data_i_out (data2_i),
-    .data_q_out (data2_q)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .valid_in    (valid1),
+    .index_in    (index1),
+    .data_i_in   (data1_i),
+    .data_q_in   (data1_q),
+    .valid_out   (valid2),
+    .index_out   (index2),
+    .data_i_out  (data2_i),
+    .data_q_out  (data2_q)
   );
 
   // a stage delivers next the word of its input index less its delay
@@ -118,29 +121,31 @@ module vu_fft (
 
   // radix-4 step 2, W_32 taken from the W_128 table at four times the exponent
   vu_fft_stage #(.WIDTH(23), .DEPTH(16), .ROTATE(1'b0), .SWAP(1'b1)) u_stage3 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .valid_in   (valid2w),
-    .index_in   (index2w),
-    .data_i_in  (data2w_i),
-    .data_q_in  (data2w_q),
-    .valid_out  (valid3),
-    .index_out  (index3),
-    .data_i_out (data3_i),
-    .data_q_out (data3_q)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .valid_in    (valid2w),
+    .index_in    (index2w),
+    .data_i_in   (data2w_i),
+    .data_q_in   (data2w_q),
+    .valid_out   (valid3),
+    .index_out   (index3),
+    .data_i_out  (data3_i),
+    .data_q_out  (data3_q)
   );
 
   vu_fft_stage #(.WIDTH(24), .DEPTH(8), .ROTATE(1'b1), .SWAP(1'b0)) u_stage4 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .valid_in   (valid3),
-    .index_in   (index3),
-    .data_i_in  (data3_i),
-    .data_q_in  (data3_q),
-    .valid_out  (valid4),
-    .index_out  (index4),
-    .data_i_out (data4_i),
-    .data_q_out (data4_q)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .valid_in    (valid3),
+    .index_in    (index3),
+    .data_i_in   (data3_i),
+    .data_q_in   (data3_q),
+    .valid_out   (valid4),
+    .index_out   (index4),
+    .data_i_out  (data4_i),
+    .data_q_out  (data4_q)
   );
 
   assign index4_next = index3[4:0] - 5'd8;
@@ -161,29 +166,31 @@ module vu_fft (
 
   // radix-4 step 3
   vu_fft_stage #(.WIDTH(25), .DEPTH(4), .ROTATE(1'b0), .SWAP(1'b1)) u_stage5 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .valid_in   (valid4w),
-    .index_in   (index4w),
-    .data_i_in  (data4w_i),
-    .data_q_in  (data4w_q),
-    .valid_out  (valid5),
-    .index_out  (index5),
-    .data_i_out (data5_i),
-    .data_q_out (data5_q)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .valid_in    (valid4w),
+    .index_in    (index4w),
+    .data_i_in   (data4w_i),
+    .data_q_in   (data4w_q),
+    .valid_out   (valid5),
+    .index_out   (index5),
+    .data_i_out  (data5_i),
+    .data_q_out  (data5_q)
   );
 
   vu_fft_stage #(.WIDTH(26), .DEPTH(2), .ROTATE(1'b1), .SWAP(1'b0)) u_stage6 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .valid_in   (valid5),
-    .index_in   (index5),
-    .data_i_in  (data5_i),
-    .data_q_in  (data5_q),
-    .valid_out  (valid6),
-    .index_out  (index6),
-    .data_i_out (data6_i),
-    .data_q_out (data6_q)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .valid_in    (valid5),
+    .index_in    (index5),
+    .data_i_in   (data5_i),
+    .data_q_in   (data5_q),
+    .valid_out   (valid6),
+    .index_out   (index6),
+    .data_i_out  (data6_i),
+    .data_q_out  (data6_q)
   );
 
   vu_fft_w8_multiplier #(.WIDTH(27)) u_twiddle6 (
@@ -203,16 +210,17 @@ module vu_fft (
   // word 0 of a frame leaves 146 cycles after its index 0 arrives, and the other
   // 127 words follow on consecutive cycles
   vu_fft_stage #(.WIDTH(27), .DEPTH(1), .ROTATE(1'b0), .SWAP(1'b0)) u_stage7 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .valid_in   (valid6w),
-    .index_in   (index6w),
-    .data_i_in  (data6w_i),
-    .data_q_in  (data6w_q),
-    .valid_out  (out_valid),
-    .index_out  (index7),
-    .data_i_out (out_i),
-    .data_q_out (out_q)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .valid_in    (valid6w),
+    .index_in    (index6w),
+    .data_i_in   (data6w_i),
+    .data_q_in   (data6w_q),
+    .valid_out   (out_valid),
+    .index_out   (index7),
+    .data_i_out  (out_i),
+    .data_q_out  (out_q)
   );
 
   // word p of a frame holds X[k] with k the bit reversal of p

@@ -6,6 +6,7 @@ module vu_fft_stage #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
   input  logic                    valid_in,
   input  logic [6:0]              index_in,
   input  logic signed [WIDTH-1:0] data_i_in,
@@ -92,11 +93,13 @@ module vu_fft_stage #(
         .WIDTH (WIDTH + 1),
         .DEPTH (DEPTH)
       ) u_delay (
-        .clk      (clk),
-        .write_i  (feedback_i),
-        .write_q  (feedback_q),
-        .read_i   (delayed_i),
-        .read_q   (delayed_q)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .write_i     (feedback_i),
+        .write_q     (feedback_q),
+        .read_i      (delayed_i),
+        .read_q      (delayed_q)
       );
     end
   endgenerate

@@ -125,8 +125,9 @@ module vu_fold #(
   logic signed [27:0] fft_q;
 
   vu_fft u_fft (
-    .clk       (fft_clk),
-    .rst_n     (reset_n),
+    .clk         (fft_clk),
+    .rst_n       (reset_n),
+    .test_enable (scan_en),
     .in_valid  (sample_valid),
     .in_index  (sample_index),
     .in_i      (sample_i),

@@ -142,3 +142,108 @@ window-probe-fails:
 	! $(PYTHON) sim/probe_nets.py window --top $(TOP_NETLIST) --fold $(NETSIM_DIR)/window_fault/vu_fold.v \
 	  --out $(NETSIM_DIR)/window_fault/window_probe.svh > $(NETSIM_DIR)/window_fault/renamed.log 2>&1
 	grep "FAIL probe nets: 0 instances of the E4 flip-flop tap_e4\[7\]" $(NETSIM_DIR)/window_fault/renamed.log
+
+# rising edges of every gated clock in the workload, against the rule of each
+# gate, on the RTL and on the netlists
+GATE_EDGES_DIR ?= $(BUILD_DIR)/gate_edges
+GATE_EDGES_RTL ?= $(wildcard rtl/*.sv)
+GATE_EDGES_CASE ?= tests/cases/workload
+
+.PHONY: gate-edges gate-edges-rtl gate-edges-netlist gate-edges-fails
+gate-edges: gate-edges-rtl gate-edges-netlist
+
+# Verilator runs the RTL, which Icarus cannot take from the register delay
+# line (continuous assignments to the elements of one packed array).
+gate-edges-rtl:
+	mkdir -p $(GATE_EDGES_DIR)/rtl
+	$(PYTHON) sim/gate_edges.py --out $(GATE_EDGES_DIR)/rtl/probes.svh
+	verilator --binary --timing -Wno-fatal -j 3 --top-module gate_edges_tb -I$(GATE_EDGES_DIR)/rtl \
+	  '-DGATE_PROBES="probes.svh"' --Mdir $(GATE_EDGES_DIR)/rtl/obj sim/gate_edges_tb.sv $(GATE_EDGES_RTL) \
+	  $(NETSIM_MACROS) > $(GATE_EDGES_DIR)/rtl/build.log 2>&1 || { tail -20 $(GATE_EDGES_DIR)/rtl/build.log; exit 1; }
+	$(GATE_EDGES_DIR)/rtl/obj/Vgate_edges_tb +case=$(GATE_EDGES_CASE) > $(GATE_EDGES_DIR)/rtl/rtl.log
+	cat $(GATE_EDGES_DIR)/rtl/rtl.log
+	grep -q "^PASS gate edges" $(GATE_EDGES_DIR)/rtl/rtl.log
+
+# Every flop and latch of the cell models starts at 0 here. The partition's
+# scorer keeps unreset registers whose unknown start the four-state models
+# would carry into the scores and the east port (see the four-state run).
+gate-edges-netlist:
+	mkdir -p $(GATE_EDGES_DIR)/netlist
+	$(PYTHON) sim/cell_models.py --kit $(CELL_LIBRARY) --netlist $(TOP_NETLIST) $(FOLD_NETLIST) \
+	  --model $(NETSIM_MACROS) --out $(GATE_EDGES_DIR)/netlist/cells.v
+	sed -i 's/^\(\s*\)reg q;/&\n\1initial q = 1'"'"'b0;/' $(GATE_EDGES_DIR)/netlist/cells.v
+	test $$(grep -c "initial q = 1'b0;" $(GATE_EDGES_DIR)/netlist/cells.v) -gt 0
+	$(PYTHON) sim/gate_edges.py --top $(TOP_NETLIST) --fold $(FOLD_NETLIST) \
+	  --out $(GATE_EDGES_DIR)/netlist/probes.svh
+	$(NETSIM_IVERILOG) -I $(GATE_EDGES_DIR)/netlist '-DGATE_PROBES="probes.svh"' -s gate_edges_tb \
+	  -o $(GATE_EDGES_DIR)/netlist/netlist.vvp sim/gate_edges_tb.sv $(GATE_EDGES_DIR)/netlist/cells.v \
+	  $(NETSIM_MACROS) $(FOLD_NETLIST) $(TOP_NETLIST)
+	vvp -n $(GATE_EDGES_DIR)/netlist/netlist.vvp +case=$(GATE_EDGES_CASE) > $(GATE_EDGES_DIR)/netlist/netlist.log
+	cat $(GATE_EDGES_DIR)/netlist/netlist.log
+	grep -q "^PASS gate edges" $(GATE_EDGES_DIR)/netlist/netlist.log
+
+# register activity of the workload on the RTL, per unit of u_fold1 and of the
+# top; ACTIVITY_TREE holds rtl, tb, tests, designs and models of the RTL measured
+ACTIVITY_TREE ?= .
+ACTIVITY_DIR ?= $(BUILD_DIR)/activity
+
+.PHONY: activity activity-fails
+activity:
+	mkdir -p $(ACTIVITY_DIR)
+	$(PYTHON) sim/activity.py --tree $(ACTIVITY_TREE) --out $(ACTIVITY_DIR) > $(ACTIVITY_DIR)/activity.log; \
+	  status=$$?; cat $(ACTIVITY_DIR)/activity.log; exit $$status
+	for level in partition top; do \
+	  $(PYTHON) sim/activity.py --rst $(ACTIVITY_DIR)/$${level}_groups.tsv > $(ACTIVITY_DIR)/$${level}_groups.rst \
+	    || exit 1; \
+	done
+
+# The measurement fails on a register list that names a register the trace
+# does not hold, and on one whose register has a clock the trace does not hold.
+activity-fails: activity
+	mkdir -p $(ACTIVITY_DIR)/fault
+	sed 's/^u_fold1\.fft_frames\t/u_fold1.fft_count\t/' $(ACTIVITY_DIR)/registers.list \
+	  > $(ACTIVITY_DIR)/fault/register.list
+	test $$(diff $(ACTIVITY_DIR)/registers.list $(ACTIVITY_DIR)/fault/register.list | grep -c '^>') -eq 1
+	! $(PYTHON) sim/activity.py --registers $(ACTIVITY_DIR)/fault/register.list \
+	  --trace $(ACTIVITY_DIR)/registers.trace --out $(ACTIVITY_DIR)/fault > $(ACTIVITY_DIR)/fault/register.log 2>&1
+	grep "FAIL activity: register u_fold1.fft_count is not in the trace" \
+	  $(ACTIVITY_DIR)/fault/register.log
+	sed 's/^\(u_fold1\.fft_frames\t.*\t\)u_fold1\.clk\t/\1u_fold1.fast_clk\t/' $(ACTIVITY_DIR)/registers.list \
+	  > $(ACTIVITY_DIR)/fault/clock.list
+	test $$(diff $(ACTIVITY_DIR)/registers.list $(ACTIVITY_DIR)/fault/clock.list | grep -c '^>') -eq 1
+	! $(PYTHON) sim/activity.py --registers $(ACTIVITY_DIR)/fault/clock.list \
+	  --trace $(ACTIVITY_DIR)/registers.trace --out $(ACTIVITY_DIR)/fault > $(ACTIVITY_DIR)/fault/clock.log 2>&1
+	grep "FAIL activity: clock u_fold1.fast_clk of register u_fold1.fft_frames is not in the trace" \
+	  $(ACTIVITY_DIR)/fault/clock.log
+
+# The test fails on RTL copies with the FFT gate and the scorer gate of the
+# partition held open, with row 2 of the 8-deep delay line held open, and on
+# missing netlists.
+GATE_EDGES_FAULT := $(GATE_EDGES_DIR)/fault
+
+gate-edges-fails:
+	mkdir -p $(GATE_EDGES_FAULT)/fft $(GATE_EDGES_FAULT)/score $(GATE_EDGES_FAULT)/row
+	sed 's/(~reset_n | sample_valid | fft_valid | (fft_frames != 2.d0))/(1'"'"'b1)/' \
+	  rtl/vu_fold.sv > $(GATE_EDGES_FAULT)/fft/vu_fold.sv
+	test $$(diff rtl/vu_fold.sv $(GATE_EDGES_FAULT)/fft/vu_fold.sv | grep -c '^>') -eq 1
+	! $(NETSIM_MAKE) gate-edges-rtl GATE_EDGES_DIR=$(GATE_EDGES_FAULT)/fft \
+	  GATE_EDGES_RTL="$(filter-out rtl/vu_fold.sv,$(GATE_EDGES_RTL)) $(GATE_EDGES_FAULT)/fft/vu_fold.sv" \
+	  > $(GATE_EDGES_FAULT)/fft.log 2>&1
+	grep "^gate u_fold0.u_fft_gate: .*FAIL" $(GATE_EDGES_FAULT)/fft.log
+	sed 's/(~reset_n | fft_valid | score_busy)/(1'"'"'b1)/' rtl/vu_fold.sv > $(GATE_EDGES_FAULT)/score/vu_fold.sv
+	test $$(diff rtl/vu_fold.sv $(GATE_EDGES_FAULT)/score/vu_fold.sv | grep -c '^>') -eq 1
+	! $(NETSIM_MAKE) gate-edges-rtl GATE_EDGES_DIR=$(GATE_EDGES_FAULT)/score \
+	  GATE_EDGES_RTL="$(filter-out rtl/vu_fold.sv,$(GATE_EDGES_RTL)) $(GATE_EDGES_FAULT)/score/vu_fold.sv" \
+	  > $(GATE_EDGES_FAULT)/score.log 2>&1
+	grep "^gate u_fold0.u_score_gate: .*FAIL" $(GATE_EDGES_FAULT)/score.log
+	sed 's/(~rst_n | row_select\[row\])/(~rst_n | row_select[row] | (DEPTH == 8 \&\& row == 2))/' \
+	  rtl/vu_fft_register_delay.sv > $(GATE_EDGES_FAULT)/row/vu_fft_register_delay.sv
+	test $$(diff rtl/vu_fft_register_delay.sv $(GATE_EDGES_FAULT)/row/vu_fft_register_delay.sv | grep -c '^>') -eq 1
+	! $(NETSIM_MAKE) gate-edges-rtl GATE_EDGES_DIR=$(GATE_EDGES_FAULT)/row \
+	  GATE_EDGES_RTL="$(filter-out rtl/vu_fft_register_delay.sv,$(GATE_EDGES_RTL)) $(GATE_EDGES_FAULT)/row/vu_fft_register_delay.sv" \
+	  > $(GATE_EDGES_FAULT)/row.log 2>&1
+	grep "^gate u_fold0.u_fft.u_stage4.g_register.u_delay.g_ring.g_row\[2\].u_row_gate: .*FAIL" $(GATE_EDGES_FAULT)/row.log
+	! $(NETSIM_MAKE) gate-edges-netlist GATE_EDGES_DIR=$(GATE_EDGES_FAULT)/absent \
+	  TOP_NETLIST=$(GATE_EDGES_FAULT)/absent_top.v FOLD_NETLIST=$(GATE_EDGES_FAULT)/absent_fold.v \
+	  > $(GATE_EDGES_FAULT)/absent.log 2>&1
+	grep "FAIL cell models: .*absent_top.v is missing" $(GATE_EDGES_FAULT)/absent.log

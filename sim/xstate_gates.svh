@@ -1,5 +1,5 @@
-  // the RTL's gates, 39 at the top and 4 in each partition
-  localparam int GATES = 39 + 4 * 4;
+  // the RTL's gates, 39 at the top, and 4 and 25 delay-line rows in each partition
+  localparam int GATES = 39 + 4 * 4 + 25 * 4;
 
   wire [GATES-1:0] gate_enable;
   string gate_name [GATES];
@@ -29,6 +29,44 @@
   assign gate_enable[51 +: 4] = {dut.u_fold3.u_resample_gate.enable, dut.u_fold3.u_fft_gate.enable,
                                  dut.u_fold3.u_score_gate.enable, dut.u_fold3.u_spectrum_gate.enable};
 
+  // delay-line rows of stages 3, 4 and 5
+  for (genvar r = 0; r < 15; r++) begin : g_fold0_stage3_row
+    assign gate_enable[55 + r] = dut.u_fold0.u_fft.u_stage3.g_register.u_delay.g_ring.g_row[r].u_row_gate.enable;
+  end
+  for (genvar r = 0; r < 7; r++) begin : g_fold0_stage4_row
+    assign gate_enable[70 + r] = dut.u_fold0.u_fft.u_stage4.g_register.u_delay.g_ring.g_row[r].u_row_gate.enable;
+  end
+  for (genvar r = 0; r < 3; r++) begin : g_fold0_stage5_row
+    assign gate_enable[77 + r] = dut.u_fold0.u_fft.u_stage5.g_register.u_delay.g_ring.g_row[r].u_row_gate.enable;
+  end
+  for (genvar r = 0; r < 15; r++) begin : g_fold1_stage3_row
+    assign gate_enable[80 + r] = dut.u_fold1.u_fft.u_stage3.g_register.u_delay.g_ring.g_row[r].u_row_gate.enable;
+  end
+  for (genvar r = 0; r < 7; r++) begin : g_fold1_stage4_row
+    assign gate_enable[95 + r] = dut.u_fold1.u_fft.u_stage4.g_register.u_delay.g_ring.g_row[r].u_row_gate.enable;
+  end
+  for (genvar r = 0; r < 3; r++) begin : g_fold1_stage5_row
+    assign gate_enable[102 + r] = dut.u_fold1.u_fft.u_stage5.g_register.u_delay.g_ring.g_row[r].u_row_gate.enable;
+  end
+  for (genvar r = 0; r < 15; r++) begin : g_fold2_stage3_row
+    assign gate_enable[105 + r] = dut.u_fold2.u_fft.u_stage3.g_register.u_delay.g_ring.g_row[r].u_row_gate.enable;
+  end
+  for (genvar r = 0; r < 7; r++) begin : g_fold2_stage4_row
+    assign gate_enable[120 + r] = dut.u_fold2.u_fft.u_stage4.g_register.u_delay.g_ring.g_row[r].u_row_gate.enable;
+  end
+  for (genvar r = 0; r < 3; r++) begin : g_fold2_stage5_row
+    assign gate_enable[127 + r] = dut.u_fold2.u_fft.u_stage5.g_register.u_delay.g_ring.g_row[r].u_row_gate.enable;
+  end
+  for (genvar r = 0; r < 15; r++) begin : g_fold3_stage3_row
+    assign gate_enable[130 + r] = dut.u_fold3.u_fft.u_stage3.g_register.u_delay.g_ring.g_row[r].u_row_gate.enable;
+  end
+  for (genvar r = 0; r < 7; r++) begin : g_fold3_stage4_row
+    assign gate_enable[145 + r] = dut.u_fold3.u_fft.u_stage4.g_register.u_delay.g_ring.g_row[r].u_row_gate.enable;
+  end
+  for (genvar r = 0; r < 3; r++) begin : g_fold3_stage5_row
+    assign gate_enable[152 + r] = dut.u_fold3.u_fft.u_stage5.g_register.u_delay.g_ring.g_row[r].u_row_gate.enable;
+  end
+
   initial begin
     gate_name[0] = "u_reader.u_window_gate";
     gate_name[1] = "u_writer.u_write_gate";
@@ -46,5 +84,16 @@
       gate_name[40 + 4 * i] = $sformatf("u_fold%0d.u_score_gate", i);
       gate_name[41 + 4 * i] = $sformatf("u_fold%0d.u_fft_gate", i);
       gate_name[42 + 4 * i] = $sformatf("u_fold%0d.u_resample_gate", i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int r = 0; r < 15; r++) begin
+        gate_name[55 + 25 * i + 0 + r] = $sformatf("u_fold%0d.u_fft.u_stage3.g_row[%0d].u_row_gate", i, r);
+      end
+      for (int r = 0; r < 7; r++) begin
+        gate_name[55 + 25 * i + 15 + r] = $sformatf("u_fold%0d.u_fft.u_stage4.g_row[%0d].u_row_gate", i, r);
+      end
+      for (int r = 0; r < 3; r++) begin
+        gate_name[55 + 25 * i + 22 + r] = $sformatf("u_fold%0d.u_fft.u_stage5.g_row[%0d].u_row_gate", i, r);
+      end
     end
   end
