@@ -659,12 +659,36 @@ the bumps with 5 W/mm2 over each partition. At the partitions it is
 Not checked
 -----------
 
-- Nothing here ran on routed levels or extracted parasitics.
-- Timing runs at SS and FF only, and the clock figures in ``func`` only.
-- The scripts do not judge overall skew or insertion delay, which the
-  specification bounds nowhere.
-- The hold buffers are known by name alone, so a hold buffer renamed by a
-  later step is not counted.
-- The combined drop adds two worst cases and takes the top's drop at the
-  node where the solver attaches each partition, not over its whole
-  footprint.
+The scripts run on the routed levels. Flat timing and the clock figures
+read sign-off's final netlists and its extracted parasitics of each corner
+with propagated clocks. Besides the partitions' clock-port latency and the
+E2 offset, the clock figures judge the skew over both levels (at most
+100 ps), the insertion delay (at most 600 ps) and the spread of the
+partitions' mean arrivals (at most 10 ps) at every corner. The layout
+figures read sign-off's databases, and the views and the hold-buffer
+account read the databases of each level's ECO. The following is left out:
+
+- Flat timing has no TT session, and it judges setup and the late port
+  budgets at SS only. The window path's hold (E1 to E2, E2 to E3) is timed
+  in mode ``func`` only.
+- Flat timing reads the top's constraints alone, which derate only
+  ``fakeregfile_128x64`` by 10 %. The partition's ``fakeregfile_64x64`` and
+  ``fakeregfile_32x46`` are timed there with the 5 % of the other cells.
+- The clock figures measure ``clk`` in mode ``func`` only, and not
+  ``ring_clk``. Each sink counts at the midpoint of its early and late
+  arrival, so the skew does not contain the spread between the two.
+- The layout figures judge nothing. The script fails only on a database
+  that holds another design or lacks its macros, and the SLVT share is
+  not compared with a limit.
+- Hold buffers are known by their names (``hold<N>``), in the layout
+  figures and in the hold-buffer account, so a hold buffer renamed by a
+  later step is not counted. The account classes each buffer by its worst
+  hold path at FF, timed with placement estimates of the parasitics and
+  with ``scan_en`` free.
+- The read-back of the views checks that each view reads, links and is
+  timed at every corner, that the Liberty and LEF pins agree and that the
+  clock-to-output falls from SS to FF. A model's arcs are not compared
+  with the timing of the netlist that it was written from.
+- The combined drop adds two worst cases, the partition's over its own
+  grid and the top's at the partition's pins (the drop map's rows of
+  ``u_foldN``), which need not lie at the same place.

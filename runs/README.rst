@@ -195,7 +195,8 @@ macros.
      - pass / not run
      - 8,450 / not read
    * - ``release-1.1``
-     - ``56a79a0``, the same clone, ``make signoff``
+     - ``2f6e0a4``, run at ``56a79a0`` (same code) in the same clone,
+       ``make signoff``
      - top rebuilt from its clock tree, routed netlist equal to
        ``oronsay_vu-r9``'s; full sign-off of each (PASS, PASS)
      - +15.2 / +29.3

@@ -1,9 +1,9 @@
 release-1.0: one make signoff from a clean clone
 ================================================
 
-Commit ``f53b854``, cloned into an empty folder with no ``build/``, run as
-``make signoff SIGNOFF_FLAGS=--record`` with an empty ``HOME``, from 16:44
-UTC.
+Release 1.0 is commit ``f53b854``. It was cloned into an empty folder with
+no ``build/`` and run as ``make signoff SIGNOFF_FLAGS=--record`` with an
+empty ``HOME``, from 16:44 UTC.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,12 @@
 release-1.1: make signoff from a clean clone
 ============================================
 
+Release 1.1 is commit ``2f6e0a4``, and ``make signoff`` at that commit
+rebuilds it. The run recorded here signed it off in its second part, at
+``56a79a0``. The commits after that one up to ``2f6e0a4`` change only the
+README, the run records and the wording of one paragraph of the
+specification.
+
 Run with ``env -i`` (``PATH``, an empty ``HOME``, ``FLOW_HOME``,
 ``PDK_ROOT``, ``PYTHON_EXE``, ``TERM``) as ``make signoff
 SIGNOFF_FLAGS=--record``, in a clone with no ``build/``, on 24 December.

@@ -33,15 +33,19 @@ layouts `vu_fold-r7` and `oronsay_vu-r9`, whose routed netlists `make
 signoff` rebuilt from the current code with equal MD5 in release 1.1. The
 figures below come from these runs.
 
-- Release 1.1 (`runs/release-1.1.rst`): `make signoff SIGNOFF_FLAGS=--record`
-  in a clean clone with an empty `HOME` and a minimal environment.
-  At commit `56a79a0` (in two parts, see the open items), 05:47 to 08:01
-  UTC on 24 December: `SIGNOFF PASS vu_fold: 27 passed` and `SIGNOFF PASS
-  oronsay_vu: 28 passed` (lock not applicable in a clone without the
-  locked limits beside it), every own check passed, exit status 0. Both
-  routed netlists have the MD5 of `vu_fold-r7`'s and `oronsay_vu-r9`'s,
-  and the figures of both sign-offs, flat timing, the clock figures, the
-  layout figures and the combined drop equal theirs.
+- Release 1.1 is commit `2f6e0a4` (`runs/release-1.1.rst`), and `make
+  signoff` at that commit rebuilds it. Its run of `make signoff
+  SIGNOFF_FLAGS=--record` was made in a clean clone with an empty `HOME`
+  and a minimal environment at commit `56a79a0` (in two parts, see the open
+  items). The commits after it up to `2f6e0a4` change only the README, the
+  run records and the wording of one paragraph of the specification.
+  The run at `56a79a0`, 05:47 to 08:01 UTC on 24 December, gave `SIGNOFF
+  PASS vu_fold: 27 passed` and `SIGNOFF PASS oronsay_vu: 28 passed` (lock
+  not applicable in a clone without the locked limits beside it), every
+  own check passed, and the exit status was 0. Both routed netlists have
+  the MD5 of `vu_fold-r7`'s and `oronsay_vu-r9`'s, and the figures of
+  both sign-offs, flat timing, the clock figures, the layout figures and
+  the combined drop equal theirs.
 - The first part of that run, at `340109d`, rebuilt `vu_fold-r7` and the
   top up to placement file for file, but its top clock tree differed from
   `oronsay_vu-r9`'s and failed sign-off's clock slew (60.16 ps at TT on two
@@ -55,8 +59,8 @@ figures below come from these runs.
   oronsay_vu: 30 passed`.
 - `.ci/run` passed on a clean clone of `56a79a0` with an empty `HOME` (30
   minutes).
-- Release 1.0 (`runs/release-1.0.rst`): `make signoff SIGNOFF_FLAGS=--record`
-  from a clean clone of `f53b854` (tag `v1.0`) signed off both levels, and
+- Release 1.0 is commit `f53b854` (`runs/release-1.0.rst`). `make signoff
+  SIGNOFF_FLAGS=--record` from a clean clone of it signed off both levels, and
   its own checks failed on flat timing and the clock figures, which
   `oronsay_vu-r9` fixes.
 
