@@ -314,3 +314,198 @@ reviewer worked the failing cases below.
        transition, and mouth 4 holds only the capture register of
        ``u_fold3``.
      - Specification, Partition timing and Clock trees.
+
+Power changes
+-------------
+
+The power plan (Power) and its first two changes were reviewed before
+their first routed run was judged: the register rings of the FFT delay
+lines of 16, 8 and 4 words (commit ``ee70bc3``), and the spectrum
+registers in front of the selector, clocked only for the winning fold. The
+review looked for function changes that the testbench would not see
+(reset, stalls, framing error, the reset bypass, scan), for clock-gate
+enables that reach their gate late at 1.2 GHz, and for new hold or skew
+risk on the window path. It ran the testbench and the own tests on the
+changed RTL, and three Verilator benches of its own: the ring FFT against
+the shift-register FFT on one gated clock (20 seeds of 400,000 edges with
+resets and stalls), the changed selector against the old one (12 seeds),
+and a ring whose pointer was loaded with no bit or two bits set. Timing
+figures in this table are estimates from Liberty tables, made before any
+routed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - The 1,226 row flip-flops of each partition (21.5 % of its 5,699
+       clock sinks) move behind a second clock gate, below ``u_fft_gate``.
+       Most of the partition's present skew already lies between gated
+       branches and ungated registers (specification, Clock trees), which
+       indicates that the tree builder does not balance across gate levels. An
+       ``ICGx1_ASAP7_75t_R`` cannot drive a row's 48 to 52 clock pins at
+       the slew limit (its SS fall delay is 132 ps at 23 fF), so each row
+       gets a gate and a buffer, estimated at 30 ps later than the other
+       FFT leaves at SS and about 18 ps at FF. The partition's mean then
+       moves by about 6 ps at SS and 4 ps at FF, and its latest sinks move
+       by the full 30 ps. Release 1.1 has 1.2 ps of window input early
+       margin at FF, E2 at +19.0 ps against its partition's mean at SS
+       (limit 20 ps), latency within 3 ps of the statement and skew of
+       56.7 ps over both levels. The top's balance is frozen to
+       ``oronsay_vu-r9``'s pair order, so E2 keeps its old arrival and the
+       window path (E2 to E3) loses the whole mean shift.
+     - moderate
+     - Route the partition with the rings, measure the clock-port latency
+       again with ``make vu_fold-latency`` and update the statement in the
+       specification (Clock-port latency). Rebuild the top's balance on
+       the new statement and run flat timing and the clock figures before
+       the rings are released. If the rows come out late, give the row
+       gates their own skew target or place the row gates higher in the
+       FFT tree, so that the rows meet the other FFT leaves.
+     - Not run. The figures are estimates from the Liberty table of
+       ``ICGx1_ASAP7_75t_R`` and the ``oronsay_vu-r9`` run record.
+   * - PR-2
+     - Hold into the rows. The stage's input register, its delayed-word
+       register and the index register reach every row's D through the
+       feedback multiplexer alone (about two cells). They are launched
+       from ``fft_clk`` leaves and captured about 18 ps later at FF behind
+       the row gates (PR-1). Hold repair will then buffer many of the
+       1,226 row D pins, which costs area and part of the clock power
+       saving. The reverse paths (rows through the AND-OR read tree into
+       the ungated output register) lose the same skew on setup through
+       about four cell levels for 15 rows, which is small against
+       833.3 ps. The power gain measured by ``make activity`` counts
+       flip-flop clock pins only. It leaves out the 25 row gates and their
+       buffers, which switch in every FFT cycle.
+     - minor
+     - Measure in the first routed run: hold buffers on ``g_row`` D pins
+       (``make hold-account``), and sign-off's power with the row gates
+       included. The first Changes row of the power document should be
+       filled from that routed figure and not from the activity count. The
+       hold-buffer share is 2.19 % against a limit of 8 %, so sign-off is
+       not at risk.
+     - Not run (estimate).
+   * - PR-3
+     - The write pointer of a ring does not correct itself. If
+       ``row_select`` holds anything but one bit, several rows are written
+       together and the read multiplexer ORs them, which gives wrong words
+       until the next ``rst_n``. Such a value can come from a scan load
+       that is not followed by a functional reset, or from an upset. A
+       shift register recovered after D cycles. With a ring of depth 16
+       loaded with 0 or with ``15'h0101`` 100 edges after the reset, every
+       one of the last 500 words differed from the shift register.
+     - minor
+     - Taken: ``row_select <= {row_select[ROWS-2:0], ~|row_select[ROWS-2:0]}``
+       (one NOR in front of row 0). It gives the same sequence from one
+       bit and returns to one bit within DEPTH - 1 edges from any value.
+       With it, none of the last 500 words differed, and the FFT
+       comparison below passed unchanged (five seeds).
+     - Ring testbench with both pointer loads, run before and after the
+       fix. FFT comparison with the fix, seeds 1 to 5.
+   * - PR-4
+     - FFT function under resets and stalls. A one-hot ring of D - 1 rows
+       and an output register, clocked by one gated clock, holds the same
+       words as a shift register of D words at every edge, whatever the
+       pattern of clock edges. Only the contents left by a reset differ:
+       every row takes ``write_i`` while the pointer is held at row 0. The
+       stage flags the first DEPTH words of the first frame after a reset
+       invalid (``held_valid`` clears in reset), so these words never
+       leave as valid. ``u_fft_gate`` is open during reset, so the pointer
+       is reset even when the FFT clock was stopped before.
+     - none found
+     - None.
+     - FFT comparison, 20 seeds of 400,000 edges each. The runs mix frames
+       of 128 with the clock running, the partition's gating (clock from
+       sample 0 to the last output word, index counting on the ungated
+       clock), 16 to 40-cycle resets with the clock running mid-frame, and
+       resets with the clock stopped. Each run has 95 to 144 resets with
+       the clock running, 47 to 75 with it stopped and 212,439 to 225,492
+       valid words. Every run gave 0 valid and 0 data mismatches, and the
+       raw differences are all in invalid words.
+       Locked testbench, four-state run and gate-edge run as above.
+   * - PR-5
+     - The FFT clock stopped in mid-frame while the index keeps counting.
+       In that case, in both the old and the new design, a stage's second
+       half reads words written before the last reset and marks them
+       valid. The two designs then give different garbage in the first
+       frames after the reset (all mismatches fell before edge 750 of
+       400,000). The partition never stops ``fft_clk`` in mid-frame, since
+       the gate's enable holds ``fft_frames != 0`` from sample 0 to the
+       last output word, and west-port stalls only delay whole windows.
+     - none found
+     - None for the rings. The stage assumes unbroken frames, and this is
+       worth a sentence in the specification (Doppler FFT) in case the
+       FFT gate's enable is ever narrowed.
+     - FFT comparison with mid-frame clock stops (six seeds, five of them
+       with mismatches in the first frames only).
+   * - PR-6
+     - Timing of the row gate enables. ``row_select[k]`` is launched on an
+       ``fft_clk`` leaf and loads the 48 to 52 AND gates of the read
+       multiplexer, one gate enable and the next pointer bit. It is about
+       two buffer levels and one OR gate from the gate, within the ring's
+       area. The ``~rst_n`` term comes from the partition's reset register
+       at the south pins, through the tree that already reaches every
+       synchronous reset (span up to about 150 um). Each partition adds 25
+       enable loads to it. The ENA setup of ``ICGx1_ASAP7_75t_R`` is 57 to
+       75 ps at SS for 5 to 80 ps slews. The estimated arrival is 250 to
+       300 ps against about 808 ps.
+     - none found
+     - Check ``*/g_row*/u_row_gate*/ENA`` in the first routed run's setup
+       report at SS.
+     - Not run (read and estimated).
+   * - PR-7
+     - Timing of ``spec_wanted``. ``winner_due``, ``winner`` and ``select``
+       in ``u_select`` pass through a 2:1 multiplexer and a 2-bit decode,
+       then an AND with ``mouth_spec_valid`` and an OR with
+       ``~core_reset_n``, to ``u_select_input.u_spec_gate``. That is about
+       four cells. The selector and the four input registers share one
+       fence 21.6 um high at the east end, so the new wire is short. The
+       long wire of this enable is ``mouth_spec_valid`` from mouths 1 to 4
+       (about 400 um from mouth 1). It already drove the same enable and
+       now passes one more AND gate.
+     - none found
+     - If the routed run shows less margin than expected, register
+       ``spec_wanted``. The winner is known one edge earlier
+       (``winner_valid``), so a registered copy needs no new state.
+     - Not run (read and estimated).
+   * - PR-8
+     - Selector function. ``next_select`` is exactly the next value of
+       ``select`` outside reset, and the gates are open in reset.
+       Therefore the register that ``east_data`` reads at an edge always
+       took its word at the edge before, whenever ``spec_valid[select]``
+       is high. Ties, bins in which a fold gives no score (``select``
+       keeps the last winner, whose register stays clocked), resets and
+       the port disabled behave as before. With ``scan_en`` high in the
+       RTL the east register loads a spectrum register that was not kept
+       up to date, so ``east_data`` then differs from the old design. In
+       silicon that register takes chain data in shift, and the core reset
+       clears ``east_data``.
+     - none found
+     - None.
+     - Selector comparison, 12 seeds of 400,000 edges. The inputs are
+       bins with scores 0 to 3 (ties in most bins), 441 to 681 bins per
+       run with missing scores or dropped spectra, random valids, 31 to 50
+       resets of 1 to 20 cycles, and the port toggled. ``east_valid`` and
+       ``east_data`` agreed at every edge, held words included. A run with
+       ``scan_en`` pulses shows the RTL difference above. Locked testbench
+       runs ``ties``, ``resets`` and ``framing`` pass.
+   * - PR-9
+     - Scan. Every row gate takes ``scan_en`` as its test enable (through
+       ``vu_fft`` and ``vu_fft_stage``, with ``SE`` in the gate's netlist
+       view), and so does ``u_fft_gate`` above it, so every row gets clocks
+       in shift. In capture with ``scan_en`` low, the row enables come from
+       scan flip-flops (``row_select`` and the reset register) and are
+       controllable. Under ``scan_mode`` the reset-synchroniser bypass
+       changes nothing for the rows. The selector's new enable comes from
+       scan flip-flops too. Shift hold between rows and ungated
+       flip-flops on one chain gets the flow's repair with ``scan_en``
+       free.
+     - none found
+     - Run ``make scan-sim`` on the first netlists with rings.
+     - Read only. No netlist with rings exists, so the scan shift run was
+       not made.

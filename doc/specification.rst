@@ -431,6 +431,9 @@ fold and Doppler bin 0 to 127. ``east_valid`` has no back-pressure. Each
 partition output is registered at the partition's channel mouth and again
 before the selector. The comparison takes two cycles, and the first east
 word of a bin leaves 3 cycles after the partitions' first ``out_spec_valid``.
+The winner is known before its first spectrum word reaches the register in
+front of the selector, so only the winner's register there is clocked, and
+the other three hold their last words.
 ``east_data`` is 0 after the core reset and holds its last word while
 ``east_valid`` is 0.
 
@@ -891,6 +894,105 @@ kept in a pending register (a later one replaces it), and it is applied
 once both are low. Updates must be at least six ``ring_clk`` periods
 apart to be applied one by one. A new beam uses the configuration that
 the core registers hold at its first sample.
+
+Clock gating
+------------
+
+Registers that load only with valid data take their clock through an
+instance of ``vu_clock_gate``, a latch-based integrated clock gate
+(``ICGx1_ASAP7_75t_R`` in the netlists). A gate passes a rising edge of
+``clk`` when its enable is 1 during the low phase ahead of that edge. Its
+test input is ``scan_en``, so every gate is open in mode ``shift``. Every
+gate is also open at every edge at which the core reset is in effect (section
+Resets), that is until edge 5 when edge 1 is the first edge at which
+``rst_n`` is sampled high. The table gives the edges on which each gate is
+open in mode ``func`` once the reset has ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers it clocks
+     - Open on
+   * - ``u_reader.u_window_gate``
+     - window register (E1) data and walk
+     - every edge that loads a word of a window, and the edge after the
+       last word, which loads the masked zeros of an empty slot
+   * - ``u_writer.u_write_gate``
+     - bank write command (half, address, data)
+     - every edge that takes a sample of an enabled bin from the skid
+       buffer, one edge ahead of its bank write
+   * - ``u_writer.g_slot[s].u_slot_gate``, s = 0 to 15
+     - lead, tail and walk of ring slot s
+     - the edge after an enabled bin of slot s takes its chirp 0, which is
+       the edge of the bank write of that chirp
+   * - ``g_fold[i].u_dist.u_dist_gate``
+     - distribution register (E2) data and walk
+     - every edge that loads a word of a window, and the edge after the
+       last word
+   * - ``g_fold[i].u_mouth.u_score_gate``,
+       ``g_fold[i].u_select_input.u_score_gate``
+     - captured score word
+     - the edge that captures a valid score word
+   * - ``g_fold[i].u_mouth.u_spec_gate``
+     - captured spectrum word
+     - every edge that captures a valid spectrum word
+   * - ``g_fold[i].u_select_input.u_spec_gate``
+     - captured spectrum word at the selector
+     - every edge that captures a valid spectrum word of the partition
+       whose word leaves east on the next edge (the winner of the bin)
+   * - ``u_select.u_east_gate``
+     - ``east_data``
+     - every edge that loads an east word
+   * - ``u_resample_gate`` (partition)
+     - resampler, from the input register (E4) to its output register
+     - every edge while a valid word is held in the port register (E3) or
+       in any resampler stage, up to the edge that clears the output valid
+       of the last word
+   * - ``u_fft_gate`` (partition)
+     - Doppler FFT, its delay lines and twiddle multipliers
+     - from the edge at which the FFT takes sample 0 of a bin to the edge
+       that clears its output register after word 127 of that bin
+   * - ``u_score_gate`` (partition)
+     - scorer
+     - from the edge that takes FFT word 0 of a bin to the edge that clears
+       the score's output valid of that bin
+   * - ``u_spectrum_gate`` (partition)
+     - spectrum buffer
+     - from the edge that takes FFT word 0 of a bin to the edge that clears
+       the last ``out_spec_valid`` of that bin
+   * - ``u_fft.u_stageN.g_register.u_delay.g_ring.g_row[k].u_row_gate``,
+       N = 3, 4, 5
+     - row k of a register delay line of depth 16, 8 or 4 (DEPTH - 1 rows)
+     - the FFT-clock edge that writes row k
+
+The intervals of successive bins overlap when windows follow each other in
+consecutive slots, and the gate then stays open across them. A register
+delay line of depth D holds D - 1 rows and an output register, and is written
+through a one-hot pointer that is set to row 0 during the reset and moves to
+the next row at every FFT-clock edge. Row k therefore takes the n-th
+FFT-clock edge after the reset (n = 0, 1, ...) when n mod (D - 1) = k, one
+edge in D - 1. A row is read into the output register on the edge that
+overwrites it, which gives a delay of exactly D cycles.
+
+Counted from the edge at which a partition's port register takes chirp 0 of
+a window (edge p), the partition's gates are open at these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Edges
+   * - ``u_resample_gate``
+     - w + 1 to w + 8 for every edge w at which the port register takes a
+       valid word
+   * - ``u_fft_gate``
+     - p + 8 to p + 281 (sample 0 reaches the FFT at p + 8, and word 0
+       leaves 146 cycles later)
+   * - ``u_score_gate``
+     - p + 154 to p + 297
+   * - ``u_spectrum_gate``
+     - p + 154 to p + 428
 
 Resets
 ------

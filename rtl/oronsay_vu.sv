@@ -75,6 +75,7 @@ module oronsay_vu (
   logic [3:0][31:0] select_score;
   logic [3:0]       select_spec_valid;
   logic [3:0][37:0] select_spec;
+  logic [3:0]       spec_wanted;
 
   logic [3:0][7:0]  fold_scan_out;
   logic             unused_scan;
@@ -214,6 +215,7 @@ module oronsay_vu (
       .in_score_valid  (fold_score_valid[i]),
       .in_score        (fold_score[i]),
       .in_spec_valid   (fold_spec_valid[i]),
+      .in_spec_wanted  (1'b1),
       .in_spec         (fold_spec[i]),
       .out_score_valid (mouth_score_valid[i]),
       .out_score       (mouth_score[i]),
@@ -228,6 +230,7 @@ module oronsay_vu (
       .in_score_valid  (mouth_score_valid[i]),
       .in_score        (mouth_score[i]),
       .in_spec_valid   (mouth_spec_valid[i]),
+      .in_spec_wanted  (spec_wanted[i]),
       .in_spec         (mouth_spec[i]),
       .out_score_valid (select_score_valid[i]),
       .out_score       (select_score[i]),
@@ -315,6 +318,7 @@ module oronsay_vu (
     .score       (select_score),
     .spec_valid  (select_spec_valid),
     .spec        (select_spec),
+    .spec_wanted (spec_wanted),
     .east_valid  (east_valid),
     .east_data   (east_data)
   );

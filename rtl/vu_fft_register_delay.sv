@@ -20,12 +20,14 @@ module vu_fft_register_delay #(
 
       logic [ROWS-1:0] row_select;
 
-      // one-hot write pointer
+      // One-hot write pointer. Row 0 is taken again only when no other row
+      // is, so a pointer with no bit or several bits set (after a scan load
+      // with no reset behind it) returns to one hot by itself.
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           row_select <= ROWS'(1);
         end else begin
-          row_select <= {row_select[ROWS-2:0], row_select[ROWS-1]};
+          row_select <= {row_select[ROWS-2:0], ~|row_select[ROWS-2:0]};
         end
       end
 

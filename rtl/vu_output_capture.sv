@@ -5,6 +5,7 @@ module vu_output_capture (
   input  logic        in_score_valid,
   input  logic [31:0] in_score,
   input  logic        in_spec_valid,
+  input  logic        in_spec_wanted,
   input  logic [37:0] in_spec,
   output logic        out_score_valid,
   output logic [31:0] out_score,
@@ -37,10 +38,10 @@ module vu_output_capture (
     out_score <= in_score;
   end
 
-  // spectrum
+  // spectrum, only where the selector will read it
   vu_clock_gate u_spec_gate (
     .clk         (clk),
-    .enable      (in_spec_valid | ~reset_n),
+    .enable      ((in_spec_valid & in_spec_wanted) | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (spec_clk)
   );

@@ -7,6 +7,7 @@ module vu_output_select (
   input  logic [3:0][31:0] score,
   input  logic [3:0]       spec_valid,
   input  logic [3:0][37:0] spec,
+  output logic [3:0]       spec_wanted,
   output logic             east_valid,
   output logic [47:0]      east_data
 );
@@ -93,6 +94,19 @@ module vu_output_select (
       doppler <= 7'd0;
     end else if (spec_valid[select]) begin
       doppler <= doppler + 7'd1;
+    end
+  end
+
+  // The capture register of a spectrum word loads on the edge at which the
+  // select may change, so it is enabled by the select that follows that edge.
+  // Spectra of the other folds are never read and stay where they are.
+  logic [1:0] next_select;
+
+  assign next_select = winner_due ? winner : select;
+
+  always_comb begin
+    for (int fold = 0; fold < 4; fold++) begin
+      spec_wanted[fold] = next_select == 2'(fold);
     end
   end
 

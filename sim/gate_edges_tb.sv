@@ -114,6 +114,7 @@ module gate_edges_tb;
   bit [7:0] write_at [MAX_EDGES];
   bit [7:0] slot_write_at [MAX_EDGES][2];
   bit east_at [MAX_EDGES];
+  int east_fold_at [MAX_EDGES];
 
   // edges of each gated clock
   int clock_edges [GATES];
@@ -150,6 +151,8 @@ module gate_edges_tb;
       score_at[next] = fold_score_valid;
       spec_at[next] = fold_spec_valid;
       east_at[next] = east_valid === 1'b1;
+      // the east word names its partition as fold + 1 in bits 9 to 7
+      east_fold_at[next] = east_valid === 1'b1 ? int'(3'(east_data[9:7] + 3'd1)) : -1;
       for (int fold = 0; fold < PARTITIONS; fold++) begin
         first_at[next][fold] = fold_valid[fold] === 1'b1 && fold_chirp[fold] === 7'd0;
       end
@@ -262,7 +265,8 @@ module gate_edges_tb;
         9: open = top_reset[t] || score_at[t][fold];
         10: open = top_reset[t] || spec_at[t][fold];
         11: open = top_reset[t] || score_at[t - 1][fold];
-        12: open = top_reset[t] || spec_at[t - 1][fold];
+        // only the partition whose word leaves east on the next edge
+        12: open = top_reset[t] || (spec_at[t - 1][fold] && t + 2 < MAX_EDGES && east_fold_at[t + 2] == fold);
         13: open = top_reset[t] || east_at[t + 1];
         default: open = 1'b0;
       endcase
