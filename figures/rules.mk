@@ -233,3 +233,30 @@ figures-development:
 	DEVELOPMENT_ODB=$(FIGURES_DEVELOPMENT_TOP_ODB) DEVELOPMENT_OUT=$(FIGURES_BUILD)/development/oronsay_vu \
 	  DEVELOPMENT_LIBS="$(call figures_libs,SS) $(FIGURES_DEVELOPMENT_FOLD_LIB)" DEVELOPMENT_TREE=$(FIGURES_DEVELOPMENT_TOP_TREE) \
 	  $(FIGURES_DEVELOPMENT_LEVEL) > $(FIGURES_BUILD)/development/oronsay_vu.log 2>&1
+
+# power of each level by unit and by class, from sign-off's instance table
+FIGURES_POWER = $(PYTHON) figures/power_table.py
+FIGURES_FOLD_SIGNOFF ?= $(BUILD_DIR)/signoff/vu_fold
+FIGURES_TOP_SIGNOFF ?= $(BUILD_DIR)/signoff/oronsay_vu
+
+.PHONY: power-table power-table-fails
+power-table:
+	mkdir -p $(FIGURES_BUILD)/power
+	$(FIGURES_POWER) $(FIGURES_FOLD_SIGNOFF) --level vu_fold --limits signoff/vu_fold.limits.toml \
+	  --json $(FIGURES_BUILD)/power/vu_fold.json
+	$(FIGURES_POWER) $(FIGURES_TOP_SIGNOFF) --level oronsay_vu --limits signoff/oronsay_vu.limits.toml \
+	  --json $(FIGURES_BUILD)/power/oronsay_vu.json
+
+# fails on an instance table cut short, which no longer adds up to sign-off's
+# figure, and on a missing table
+power-table-fails:
+	mkdir -p $(FIGURES_BROKEN)/power/power
+	head -n 20000 $(FIGURES_FOLD_SIGNOFF)/power/instances.tsv > $(FIGURES_BROKEN)/power/power/instances.tsv
+	cp $(FIGURES_FOLD_SIGNOFF)/report.json $(FIGURES_BROKEN)/power/
+	! $(FIGURES_POWER) $(FIGURES_BROKEN)/power --level vu_fold --limits signoff/vu_fold.limits.toml \
+	  > $(FIGURES_BROKEN)/power_cut.txt
+	grep -q "the instances add up to" $(FIGURES_BROKEN)/power_cut.txt
+	rm $(FIGURES_BROKEN)/power/power/instances.tsv
+	! $(FIGURES_POWER) $(FIGURES_BROKEN)/power --level vu_fold --limits signoff/vu_fold.limits.toml \
+	  > $(FIGURES_BROKEN)/power_missing.txt
+	grep -q "instances.tsv is missing" $(FIGURES_BROKEN)/power_missing.txt

@@ -1,5 +1,7 @@
 module vu_fft (
   input  logic               clk,
+  input  logic               free_clk,
+  input  logic               clk_enable,
   input  logic               rst_n,
   input  logic               test_enable,
   input  logic               in_valid,
@@ -76,6 +78,8 @@ module vu_fft (
   // radix-4 step 1
   vu_fft_stage #(.WIDTH(21), .DEPTH(64), .ROTATE(1'b0), .SWAP(1'b1)) u_stage1 (
     .clk         (clk),
+    .free_clk    (free_clk),
+    .clk_enable  (clk_enable),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .valid_in    (input_valid),
@@ -90,6 +94,8 @@ module vu_fft (
 
   vu_fft_stage #(.WIDTH(22), .DEPTH(32), .ROTATE(1'b1), .SWAP(1'b0)) u_stage2 (
     .clk         (clk),
+    .free_clk    (free_clk),
+    .clk_enable  (clk_enable),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .valid_in    (valid1),
@@ -122,6 +128,8 @@ module vu_fft (
   // radix-4 step 2, W_32 taken from the W_128 table at four times the exponent
   vu_fft_stage #(.WIDTH(23), .DEPTH(16), .ROTATE(1'b0), .SWAP(1'b1)) u_stage3 (
     .clk         (clk),
+    .free_clk    (free_clk),
+    .clk_enable  (clk_enable),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .valid_in    (valid2w),
@@ -136,6 +144,8 @@ module vu_fft (
 
   vu_fft_stage #(.WIDTH(24), .DEPTH(8), .ROTATE(1'b1), .SWAP(1'b0)) u_stage4 (
     .clk         (clk),
+    .free_clk    (free_clk),
+    .clk_enable  (clk_enable),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .valid_in    (valid3),
@@ -167,6 +177,8 @@ module vu_fft (
   // radix-4 step 3
   vu_fft_stage #(.WIDTH(25), .DEPTH(4), .ROTATE(1'b0), .SWAP(1'b1)) u_stage5 (
     .clk         (clk),
+    .free_clk    (free_clk),
+    .clk_enable  (clk_enable),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .valid_in    (valid4w),
@@ -181,6 +193,8 @@ module vu_fft (
 
   vu_fft_stage #(.WIDTH(26), .DEPTH(2), .ROTATE(1'b1), .SWAP(1'b0)) u_stage6 (
     .clk         (clk),
+    .free_clk    (free_clk),
+    .clk_enable  (clk_enable),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .valid_in    (valid5),
@@ -211,6 +225,8 @@ module vu_fft (
   // 127 words follow on consecutive cycles
   vu_fft_stage #(.WIDTH(27), .DEPTH(1), .ROTATE(1'b0), .SWAP(1'b0)) u_stage7 (
     .clk         (clk),
+    .free_clk    (free_clk),
+    .clk_enable  (clk_enable),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .valid_in    (valid6w),

@@ -3,6 +3,8 @@ module vu_fft_register_delay #(
   parameter int DEPTH = 16
 ) (
   input  logic                    clk,
+  input  logic                    free_clk,
+  input  logic                    clk_enable,
   input  logic                    rst_n,
   input  logic                    test_enable,
   input  logic signed [WIDTH-1:0] write_i,
@@ -15,7 +17,10 @@ module vu_fft_register_delay #(
     if (DEPTH >= 4) begin : g_ring
       // DEPTH - 1 rows written in turn, each behind a clock gate of its own, and
       // an output register. A row is read into the output register on the edge
-      // that overwrites it, which gives exactly DEPTH cycles.
+      // that overwrites it, which gives exactly DEPTH cycles. The row gates sit
+      // on the free clock with the section gate's enable in theirs, which passes
+      // the same edges as a gate behind the section gate, one gate level higher
+      // in the tree.
       localparam int ROWS = DEPTH - 1;
 
       logic [ROWS-1:0] row_select;
@@ -40,8 +45,8 @@ module vu_fft_register_delay #(
         logic [WIDTH-1:0] chain_q;
 
         vu_clock_gate u_row_gate (
-          .clk         (clk),
-          .enable      (~rst_n | row_select[row]),
+          .clk         (free_clk),
+          .enable      (clk_enable & (~rst_n | row_select[row])),
           .test_enable (test_enable),
           .gated_clk   (row_clk)
         );

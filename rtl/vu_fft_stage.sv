@@ -5,6 +5,8 @@ module vu_fft_stage #(
   parameter bit SWAP   = 1'b0
 ) (
   input  logic                    clk,
+  input  logic                    free_clk,
+  input  logic                    clk_enable,
   input  logic                    rst_n,
   input  logic                    test_enable,
   input  logic                    valid_in,
@@ -94,6 +96,8 @@ module vu_fft_stage #(
         .DEPTH (DEPTH)
       ) u_delay (
         .clk         (clk),
+        .free_clk    (free_clk),
+        .clk_enable  (clk_enable),
         .rst_n       (rst_n),
         .test_enable (test_enable),
         .write_i     (feedback_i),

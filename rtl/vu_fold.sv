@@ -59,6 +59,7 @@ module vu_fold #(
   logic [1:0] fft_frames;
   logic sample_valid;
   logic fft_valid;
+  logic fft_enable;
 
   vu_clock_gate u_resample_gate (
     .clk         (clk),
@@ -67,9 +68,11 @@ module vu_fold #(
     .gated_clk   (resample_clk)
   );
 
+  assign fft_enable = ~reset_n | sample_valid | fft_valid | (fft_frames != 2'd0);
+
   vu_clock_gate u_fft_gate (
     .clk         (clk),
-    .enable      (~reset_n | sample_valid | fft_valid | (fft_frames != 2'd0)),
+    .enable      (fft_enable),
     .test_enable (scan_en),
     .gated_clk   (fft_clk)
   );
@@ -126,6 +129,8 @@ module vu_fold #(
 
   vu_fft u_fft (
     .clk         (fft_clk),
+    .free_clk    (clk),
+    .clk_enable  (fft_enable),
     .rst_n       (reset_n),
     .test_enable (scan_en),
     .in_valid  (sample_valid),

@@ -121,8 +121,14 @@ export VU_SDC_FILE = $(FOLD_ROOT_DIR)/constraints/vu_fold_func.sdc
 # same sizes in SLVT 296.9 and 35.9 ps, and SLVT up to BUFx16f 284.5 and
 # 22.6 ps with half the tree's buffers (693 against 1,366), because the
 # large leaves need fewer delay buffers to balance the clock gates' branches.
+# Leaves of up to 40 sinks within 60 um (the tool's default is 20 sinks):
+# on the placement with the FFT's register rings, the tree fell from 456 to
+# 283 buffers, and the clock network's power at TT from 11.1 to 8.0 mW
+# under a uniform activity of 0.1, for 130 more hold buffers and a mean
+# register arrival 1.2 ps later at SS.
 # CTS_ARGS replaces the flow's own arguments, so they are repeated.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # hold margin for the 4 to 6 ps that flat timing reads worse than the block
 # alone (ps, the library's unit)
