@@ -59,7 +59,7 @@ signoff:
 # the project's own scripts on the signed-off levels, and the hand-off
 # views; every one runs, and the target fails if any did
 OWN_CHECKS = views hold-account flat-timing clock-figures layout-figures ir-combined \
-  scan-sim xstate-sim window-probe
+  scan-sim xstate-sim window-probe gate-edges
 .PHONY: own-checks
 own-checks:
 	status=0; \
@@ -68,10 +68,63 @@ own-checks:
 	done; \
 	exit $$status
 
+# worst setup and hold path of each mode, cut from the timing reports of each
+# level's sign-off and of flat timing into runs/paths; PATHS_FOLD_RUN and
+# PATHS_TOP_RUN name the runs as the run table does
+PATHS_OUT ?= runs/paths
+PATHS_FOLD_SIGNOFF ?= $(BUILD_DIR)/signoff/vu_fold
+PATHS_TOP_SIGNOFF ?= $(BUILD_DIR)/signoff/oronsay_vu
+PATHS_FLAT ?= $(BUILD_DIR)/figures/flat_timing
+PATHS_FOLD_RUN ?=
+PATHS_TOP_RUN ?=
+PATHS = $(PYTHON) scripts/path_excerpt.py
+paths_named = test -n "$(1)" || { echo "$(2) must name the run, such as $(3)"; exit 1; }
+
+.PHONY: path-excerpts path-excerpt-fold path-excerpt-top path-excerpt-flat path-excerpts-fails
+path-excerpts:
+	status=0; \
+	for part in fold top flat; do \
+	  $(MAKE) --no-print-directory path-excerpt-$$part || status=1; \
+	done; \
+	exit $$status
+
+path-excerpt-fold:
+	@$(call paths_named,$(PATHS_FOLD_RUN),PATHS_FOLD_RUN,vu_fold-r7)
+	$(PATHS) signoff $(PATHS_FOLD_SIGNOFF) --level vu_fold --run $(PATHS_FOLD_RUN) --out $(PATHS_OUT)/$(PATHS_FOLD_RUN).txt
+
+path-excerpt-top:
+	@$(call paths_named,$(PATHS_TOP_RUN),PATHS_TOP_RUN,oronsay_vu-r9)
+	$(PATHS) signoff $(PATHS_TOP_SIGNOFF) --level oronsay_vu --run $(PATHS_TOP_RUN) --out $(PATHS_OUT)/$(PATHS_TOP_RUN).txt
+
+path-excerpt-flat:
+	@$(call paths_named,$(PATHS_FOLD_RUN),PATHS_FOLD_RUN,vu_fold-r7)
+	@$(call paths_named,$(PATHS_TOP_RUN),PATHS_TOP_RUN,oronsay_vu-r9)
+	$(PATHS) flat $(PATHS_FLAT) --run "flat timing of $(PATHS_FOLD_RUN) with $(PATHS_TOP_RUN)" \
+	  --out $(PATHS_OUT)/flat-$(PATHS_FOLD_RUN)-$(PATHS_TOP_RUN).txt
+
+# fails on a partition's sign-off report that holds no path, and on a flat
+# session log without its worst setup path; the copies keep only the reports
+PATHS_BROKEN = $(BUILD_DIR)/paths/broken
+path-excerpts-fails:
+	rm -rf $(PATHS_BROKEN)
+	mkdir -p $(PATHS_BROKEN)/signoff $(PATHS_BROKEN)/flat
+	cp $(PATHS_FOLD_SIGNOFF)/report.json $(PATHS_BROKEN)/signoff/
+	cd $(PATHS_FOLD_SIGNOFF) && find timing -name '*.rpt' -exec cp --parents {} $(abspath $(PATHS_BROKEN))/signoff/ \;
+	report=$$(ls $(PATHS_BROKEN)/signoff/timing/func/*/setup.rpt | head -1) && echo "No paths found." > $$report
+	! $(PATHS) signoff $(PATHS_BROKEN)/signoff --level vu_fold --run broken --out $(PATHS_BROKEN)/signoff.txt \
+	  > $(PATHS_BROKEN)/signoff.log
+	grep -q "^CHECK FAIL input .*/setup.rpt:1: no path" $(PATHS_BROKEN)/signoff.log
+	test -s $(PATHS_FLAT)/func_SS.log
+	cp $(PATHS_FLAT)/*_*.log $(PATHS_BROKEN)/flat/
+	awk '/^worst setup path, func_SS$$/ { skip = 1; next } /^(worst |FIGURES COMPLETE)/ { skip = 0 } !skip' \
+	  $(PATHS_FLAT)/func_SS.log > $(PATHS_BROKEN)/flat/func_SS.log
+	! $(PATHS) flat $(PATHS_BROKEN)/flat --run broken --out $(PATHS_BROKEN)/flat.txt > $(PATHS_BROKEN)/flat.log
+	grep -q "^CHECK FAIL input .*func_SS.log: 0 sections 'worst setup path, func_SS'" $(PATHS_BROKEN)/flat.log
+
 # sign-off's function checks at both levels: design file, bench and mutants
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 .PHONY: ci-function
-ci-function: model-check
+ci-function: model-check gate-edges-rtl
 	signoff run signoff/oronsay_vu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_oronsay_vu
 	signoff run signoff/vu_fold.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
@@ -262,6 +315,17 @@ vu_fold-eco-run:
 	cp $(FOLD_DIR)/eco/6_eco.def $(FOLD_RESULTS)/6_final.def
 	$(FOLD_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' $(FOLD_CORNERS) do-gds
 	cp $(FOLD_RESULTS)/6_final.gds $(FOLD_DIR)/eco/6_eco.gds
+
+# picture of the routed partition, units coloured, for the run records
+FOLD_PICTURE_WIDTH ?= 1200
+.PHONY: vu_fold-picture
+vu_fold-picture: vu_fold-eco
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FOLD_DIR)/eco/6_eco.odb PICTURE_PNG=$(FOLD_DIR)/eco/route.png \
+	  PICTURE_WIDTH=$(FOLD_PICTURE_WIDTH) \
+	  openroad -gui -no_init -exit flow/vu_fold/picture.tcl > $(FOLD_DIR)/eco/picture.log 2>&1 \
+	  || { tail -5 $(FOLD_DIR)/eco/picture.log; exit 1; }
+	grep "^picture:" $(FOLD_DIR)/eco/picture.log
+	test -s $(FOLD_DIR)/eco/route.png
 
 # clock-port latency of the routed partition at each corner, from an edge
 # with the transition that the top's trunk delivers at the pin

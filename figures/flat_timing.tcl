@@ -239,4 +239,9 @@ foreach direction [dict keys $worst] {
   report_checks -path_delay max -through [lindex [dict get $worst $direction] 1] -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1
 }
+# the session's worst setup and hold path, for the run records
+foreach {check side} {setup max hold min} {
+  puts "worst $check path, $tag"
+  report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
 puts "FIGURES COMPLETE"

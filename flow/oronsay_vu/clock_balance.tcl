@@ -235,6 +235,11 @@ set steps [concat {*}[lmap {name own} $steps { list [[ord::get_db] findMaster $n
 # pins 0.2 ps over sign-off's 60 ps slew limit at TT. This order is the one
 # that the handles gave in oronsay_vu-r9, whose tree it reproduces.
 set pair_order {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R}
+# a scratch run may give another order, to show that the leaves hold
+# sign-off's clock slew whichever pair wins a tie
+if {[info exists ::env(TOP_PAIR_ORDER)]} {
+  set pair_order $::env(TOP_PAIR_ORDER)
+}
 set pair_rank {}
 foreach {master own} $steps {
   set rank [lsearch -exact $pair_order [$master getName]]
