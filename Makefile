@@ -317,7 +317,7 @@ vu_fold-eco-run:
 	cp $(FOLD_RESULTS)/6_final.gds $(FOLD_DIR)/eco/6_eco.gds
 
 # picture of the routed partition, units coloured, for the run records
-FOLD_PICTURE_WIDTH ?= 1200
+FOLD_PICTURE_WIDTH ?= 1000
 .PHONY: vu_fold-picture
 vu_fold-picture: vu_fold-eco
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FOLD_DIR)/eco/6_eco.odb PICTURE_PNG=$(FOLD_DIR)/eco/route.png \
@@ -325,7 +325,8 @@ vu_fold-picture: vu_fold-eco
 	  openroad -gui -no_init -exit flow/vu_fold/picture.tcl > $(FOLD_DIR)/eco/picture.log 2>&1 \
 	  || { tail -5 $(FOLD_DIR)/eco/picture.log; exit 1; }
 	grep "^picture:" $(FOLD_DIR)/eco/picture.log
-	test -s $(FOLD_DIR)/eco/route.png
+	convert $(FOLD_DIR)/eco/route.png -resize $(FOLD_PICTURE_WIDTH)x -colors 32 PNG8:$(FOLD_DIR)/eco/route_record.png
+	test -s $(FOLD_DIR)/eco/route_record.png
 
 # clock-port latency of the routed partition at each corner, from an edge
 # with the transition that the top's trunk delivers at the pin

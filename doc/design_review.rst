@@ -367,8 +367,13 @@ routed run.
        the rings are released. If the rows come out late, give the row
        gates their own skew target or place the row gates higher in the
        FFT tree, so that the rows meet the other FFT leaves.
-     - Not run. The figures are estimates from the Liberty table of
-       ``ICGx1_ASAP7_75t_R`` and the ``oronsay_vu-r9`` run record.
+     - Estimates from the Liberty table of ``ICGx1_ASAP7_75t_R`` and the
+       ``oronsay_vu-r9`` run record. Measured on ``vu_fold-r8`` (rows
+       behind the FFT gate): the tree builder delayed the other branches
+       to match the rows, and the clock-port latency rose from 213.9 to
+       280.4 ps at SS, far more than estimated. Fixed by the row gates on
+       the free clock (commit ``f1dee4a``), measured in
+       ``runs/vu_fold-r9.rst``. The top has not been rebuilt on it.
    * - PR-2
      - Hold into the rows. The stage's input register, its delayed-word
        register and the index register reach every row's D through the
@@ -389,7 +394,10 @@ routed run.
        filled from that routed figure and not from the activity count. The
        hold-buffer share is 2.19 % against a limit of 8 %, so sign-off is
        not at risk.
-     - Not run (estimate).
+     - ``vu_fold-r8``: the rows' write nets held no hold buffer (bit 5 of
+       four rows of stage 3 read), and hold buffers rose from 2,544 to
+       4,470, most of them on scan hops between rows; sign-off's power
+       counts the row gates and their trees (``runs/vu_fold-r8.rst``).
    * - PR-3
      - The write pointer of a ring does not correct itself. If
        ``row_select`` holds anything but one bit, several rows are written

@@ -19,11 +19,10 @@ Where the power goes
 ``power/instances.tsv`` and groups every instance by its unit, from its
 name, and by its class, from its cell. Flip-flops' internal power holds
 their clock pins and the capture of their data. Clock tree buffers are the
-tree builder's cells, hold buffers the repair's. The script fails unless the
+tree builder's and the top's own clock cells (the balance's delay buffers
+among them), hold buffers the repair's. The script fails unless the
 instances with the register files' estimates add up to sign-off's
-``power_mw``. The partition, from ``signoff run --only power`` of each run
-(the release 1.1 layout rebuilt file for file, and the first run with the
-register rings):
+``power_mw``. The partition, from ``signoff run --only power`` of each run:
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +171,114 @@ tree (6.4 mW, 722 buffers) and the resampler. Leakage is 0.2 mW at TT, so
 threshold-voltage swaps have nothing to recover. The shift registers of
 stages 3 to 5 drew 2.3 mW.
 
+The top of release 1.1 (``oronsay_vu-r9`` rebuilt, ``6_eco.v`` MD5 equal),
+from ``signoff run --only power`` in a work tree whose partition had been
+measured with ``--only power`` alone. That run did not count the four
+partitions (the figure of a partial run is not taken as the partition's
+own), so its ``power_mw`` is the top's own part. Sign-off's full run adds
+four times the partition's figure, 240.0 mW, to give release 1.1's
+349.0 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (mW)
+     - oronsay_vu-r9 (release 1.1)
+   * - cube banks
+     - 92.77
+   * - clock tree
+     - 5.64
+   * - top ports and other logic
+     - 3.18
+   * - reader and window bus
+     - 1.85
+   * - mouth 3, distribution (E2)
+     - 1.02
+   * - mouth 0, distribution (E2)
+     - 1.00
+   * - mouth 1, distribution (E2)
+     - 0.98
+   * - mouth 2, distribution (E2)
+     - 0.97
+   * - input skid and writer
+     - 0.44
+   * - hold buffers
+     - 0.35
+   * - selector and east port
+     - 0.15
+   * - mouth 0, capture at the mouth
+     - 0.10
+   * - mouth 1, capture at the mouth
+     - 0.09
+   * - mouth 2, capture at the mouth
+     - 0.07
+   * - mouth 3, capture at the mouth
+     - 0.07
+   * - mouth 0, capture at the selector
+     - 0.06
+   * - mouth 1, capture at the selector
+     - 0.06
+   * - mouth 3, capture at the selector
+     - 0.06
+   * - mouth 2, capture at the selector
+     - 0.06
+   * - configuration ring and core
+     - 0.06
+   * - reset control
+     - 0.01
+   * - partition u_fold3
+     - 0.00
+   * - partition u_fold0
+     - 0.00
+   * - partition u_fold1
+     - 0.00
+   * - partition u_fold2
+     - 0.00
+   * - total (sign-off's power_mw)
+     - 109.00
+   * - logic (without register files)
+     - 16.25
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - oronsay_vu-r9 (release 1.1)
+   * - register files, Liberty
+     - 52.74
+   * - register files, estimate
+     - 40.00
+   * - clock tree buffers, switching and internal
+     - 5.61
+   * - combinational, switching and internal
+     - 5.55
+   * - flip-flops, internal (clock pin and capture)
+     - 4.07
+   * - flip-flops, output switching
+     - 0.57
+   * - hold buffers, switching and internal
+     - 0.35
+   * - leakage, SLVT
+     - 0.05
+   * - clock gates, switching and internal
+     - 0.05
+   * - leakage, LVT
+     - 0.02
+   * - leakage, RVT
+     - 0.00
+   * - physical, switching and internal
+     - 0.00
+   * - partitions
+     - 0.00
+   * - total (sign-off's power_mw)
+     - 109.00
+   * - logic (without register files)
+     - 16.25
+
+The banks draw 92.8 mW, of which 40.0 mW is the estimate. Of the top's
+own 16.3 mW, the clock tree takes 5.6 mW (636 buffers, of which the
+balance's ``clkdelay`` buffers, 187 of its 191, draw 1.7 mW), each mouth's distribution
+registers 1.0 mW and the reader with the window bus 1.9 mW.
 
 Workload activity
 -----------------

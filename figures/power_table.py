@@ -64,7 +64,7 @@ def macro_estimates(limits):
 
 
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
-CLOCK_TREE = re.compile(r"(^|/)(clkbuf|clkload|delaybuf|clkdelay|clktrunk|clkroot|clkleaf)|_split\d+$")
+CLOCK_TREE = re.compile(r"(^|/)(clkbuf|clkload|delaybuf|clkdelay|clk_)|_split\d+$")
 HOLD = re.compile(r"(^|/)hold\d+$")
 
 

@@ -205,3 +205,23 @@ macros.
      - 0 / 0
      - pass / pass
      - 8,450 / 2,477
+   * - ``vu_fold-r7`` rebuilt
+     - ``2f6e0a4`` in a work tree, new machine
+     - GDS after ECO, ``6_eco.v`` MD5 equal to ``vu_fold-r7``'s; sign-off
+       power and slack only (60.01 mW)
+     - +15.2
+     - 0
+     - +0.7
+     - 0
+     - not run
+     - 8,376 (own count)
+   * - ``vu_fold-r8``
+     - ``2f6e0a4`` with the rings of ``ee70bc3``
+     - GDS after ECO; sign-off power and slack only (58.37 mW); latency
+       +67 ps at SS, not used
+     - +5.4
+     - 0
+     - +1.7
+     - 0
+     - not run
+     - 8,618 (own count)

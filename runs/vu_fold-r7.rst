@@ -97,3 +97,12 @@ change) ended in ``SIGNOFF PASS vu_fold: 29 passed`` with the same figure
 line as before: setup +15.194 ps, hold +0.709 ps, 61,068 cells at
 synthesis, 18,153 um2 of die, 8,449.8 um2 of cells, 231,660 um of wire,
 60.012 mW. The top's runs after ``oronsay_vu-r8`` use these views.
+
+Picture
+-------
+
+The picture above was redrawn with ``make vu_fold-picture``
+(``flow/vu_fold/picture.tcl``) from a rebuild of commit ``2f6e0a4`` in a
+work tree on a new machine, whose ``6_eco.v`` has this run's MD5
+(``bb6a625d``). The picture it replaces held only greys, since its palette
+had no colour, while its caption named four.

@@ -154,7 +154,8 @@ def clock_pin(rows, name):
 
 
 def left_out(count, delay):
-    return f"{'':>40}({count} lines left out, {delay:g} of delay)"
+    noun = "line" if count == 1 else "lines"
+    return f"{'':>40}({count} {noun} left out, {delay:g} of delay)"
 
 
 def network_left_out(count):
@@ -302,10 +303,10 @@ def main():
             if not args.level:
                 parser.error("--level is needed for a sign-off run")
             found = signoff_paths(args.folder, args.level)
-            title = f"{args.run}: worst paths of {args.level} in sign-off ({args.folder})"
+            title = f"{args.run}: worst paths of {args.level} in sign-off ({args.folder}), written by scripts/path_excerpt.py"
         else:
             found = flat_paths(args.folder)
-            title = f"{args.run}: worst paths of flat timing ({args.folder})"
+            title = f"{args.run}: worst paths of flat timing ({args.folder}), written by scripts/path_excerpt.py"
     except Unreadable as error:
         print(f"CHECK FAIL input {error}")
         return 1

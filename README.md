@@ -28,10 +28,18 @@ purple).
 
 ## Status
 
-Both levels are **signed off**, and every own check passes, on the
-layouts `vu_fold-r7` and `oronsay_vu-r9`, whose routed netlists `make
-signoff` rebuilt from the current code with equal MD5 in release 1.1. The
-figures below come from these runs.
+Release 1.1 (commit `2f6e0a4`) is **signed off** at both levels, and
+every own check passes, on the layouts `vu_fold-r7` and `oronsay_vu-r9`,
+whose routed netlists `make signoff` at that commit rebuilt with equal MD5.
+The figures below come from these runs.
+
+Main has moved on since: it carries power changes toward release 1.2
+(doc/power.rst), which are not signed off. The partition with all of them
+(`vu_fold-r9`) is described in its run record; the top has not been
+rebuilt on it. A rebuild of `2f6e0a4` in a work tree from an empty
+`build/` on a new machine gave `vu_fold-r7`'s `6_eco.v` and
+`oronsay_vu-r9`'s `4_cts.odb` with equal MD5, and sign-off's power of that
+partition 60.01 mW.
 
 - Release 1.1 is commit `2f6e0a4` (`runs/release-1.1.rst`), and `make
   signoff` at that commit rebuilds it. Its run of `make signoff
@@ -106,7 +114,31 @@ beside the banks brought to `u_fold0`, `u_fold1` and `u_fold3` 402.0,
 336.7 and 342.6 ps after their mean clock against the 333.3 ps budget,
 `oronsay_vu-r8` and the release run).
 
+The power changes after release 1.1, each with the power table's row and
+the run that measured it (doc/power.rst): the FFT's delay lines of 16, 8
+and 4 words became register rings with a clock gate per row (delay lines
+2.34 to 1.10 mW, `vu_fold-r8`), the row gates moved to the free clock
+with the FFT gate's enable in theirs (clock-port latency, `vu_fold-r8`
+against `vu_fold-r9`), the ring pointer returns to one hot by itself
+(design review PR-3), and the spectrum register in front of the selector
+is clocked only for the winning fold (the top's capture registers, not yet
+measured on a routed top).
+
 ### Open items
+
+- Release 1.2 has not been built. The power targets (partition at most
+  56.0 mW, block at most 332.0 mW) stand as in doc/power.rst: the
+  partition's best routed figure is given in `runs/vu_fold-r9.rst`, and the
+  top has not been rebuilt with the new partition, the selector change or
+  the flow's scan budgets.
+- The top's clock slew at TT depends on the balance's pair order (60.16 ps
+  with the other order in release 1.1's first part, limit 60). At the
+  clock-tree stage both orders give the named leaf
+  (`g_fold[2].u_dist/win_data[227]`) the same tree: 30 sinks over
+  14.1 x 5.1 um on one BUFx16f SLVT, 26.6 ps with estimated wires. The rise
+  to 60 ps comes later, after routing and the top's ECO, and has not been
+  traced; the 8 ps of room under 60 ps that either order should leave is
+  not shown.
 
 - Release 1.1 ran in two parts in one clean clone: every stage up to the
   top's placement was built from an empty `build/` at `340109d`, and kept
@@ -122,10 +154,11 @@ beside the banks brought to `u_fold0`, `u_fold1` and `u_fold3` 402.0,
   latency (`runs/oronsay_vu-r9.rst`).
 - The earliest window bit changes 1.2 ps after its partition's mean at FF,
   against a budget of 0.
-- The top's flow SDC times `scan_out` against a 4,000 ps external delay in
+- The top's flow SDC timed `scan_out` against a 4,000 ps external delay in
   one 833.3 ps cycle, so the flow's own setup report after the clock tree
-  shows -3.5 ns on eight `scan_out` ports; sign-off times mode shift with
-  its own constraints and passes.
+  showed -3.5 ns on eight `scan_out` ports. Commit `98b4151` gives the flow
+  the 6,000 ps that mode shift gives the path; no top has been built with
+  it yet.
 
 ## Tools
 
