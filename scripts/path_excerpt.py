@@ -65,6 +65,11 @@ def parse_paths(lines, start, where, stop_at_text):
         if not line.strip():
             index += 1
             continue
+        # the timer's warnings ahead of the paths, such as STA-1010 on
+        # clocks with no common period, are not paths and are passed over
+        if re.match(r"\[WARNING STA-\d+\] ", line.strip()):
+            index += 1
+            continue
         if line.strip() == "No paths found.":
             raise Unreadable(f"{where}:{index + 1}: no path (No paths found.)")
         if not line.startswith("Startpoint: "):
