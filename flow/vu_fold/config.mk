@@ -53,6 +53,11 @@ export CLOCK_GATE_VIEW = $(FOLD_ROOT_DIR)/flow/common/vu_clock_gate.v
 export FP_UTILIZATION = 54
 export FP_ASPECT_RATIO = 1.3
 export FP_MARGIN = 2.16
+# Release 1.1's core, which the derivation gave at 53.4 %. The outline is
+# frozen, so later RTL keeps it: the register rings' multiplexers would
+# otherwise have grown the die to 119.232 x 155.520 um, past the limits'
+# die area and past the top's channels.
+export FP_CORE_SIZE = 114.048 149.040
 # sets DIE_AREA and CORE_AREA from those, and reports the derivation
 export PRE_FLOORPLAN_TCL = $(FOLD_FLOW_DIR)/floorplan.tcl
 # pins on tracks at the edges that face their partners at the top, then the

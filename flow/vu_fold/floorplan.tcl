@@ -63,6 +63,11 @@ set x_grid [expr {8 * $site_width}]
 set y_grid [expr {8 * $row_height}]
 set core_width [expr {ceil($width / $x_grid - 1e-6) * $x_grid}]
 set core_height [expr {ceil($height / $y_grid - 1e-6) * $y_grid}]
+# The outline is frozen: FP_CORE_SIZE keeps the core of the signed-off
+# layout, and the derivation above only reports the utilization it gives.
+if {[info exists ::env(FP_CORE_SIZE)]} {
+  lassign $::env(FP_CORE_SIZE) core_width core_height
+}
 set margin $::env(FP_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
