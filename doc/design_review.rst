@@ -373,7 +373,8 @@ routed run.
        to match the rows, and the clock-port latency rose from 213.9 to
        280.4 ps at SS, far more than estimated. Fixed by the row gates on
        the free clock (commit ``f1dee4a``), measured in
-       ``runs/vu_fold-r9.rst``. The top has not been rebuilt on it.
+       ``runs/vu_fold-r9.rst`` (203.5 ps at SS, 10 ps under the
+       statement). The top has not been rebuilt on it.
    * - PR-2
      - Hold into the rows. The stage's input register, its delayed-word
        register and the index register reach every row's D through the

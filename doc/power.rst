@@ -30,90 +30,119 @@ instances with the register files' estimates add up to sign-off's
    * - Unit (mW)
      - vu_fold-r7 (release 1.1)
      - vu_fold-r8 (rings)
+     - vu_fold-r9 (rings, free-clock gates, leaves)
    * - register files
+     - 33.08
      - 33.08
      - 33.08
    * - clock tree
      - 6.37
      - 5.82
+     - 3.66
    * - FFT twiddle multiplier after stage 4
      - 3.91
+     - 3.89
      - 3.89
    * - FFT twiddle multiplier after stage 2
      - 3.38
      - 3.36
+     - 3.39
    * - resampler
      - 2.60
      - 2.59
+     - 2.64
    * - scorer
      - 1.88
      - 1.89
+     - 1.87
    * - FFT twiddle multiplier after stage 6
      - 1.37
      - 1.38
+     - 1.37
    * - FFT stage 3, delay line
      - 1.28
      - 0.48
-   * - hold buffers (placed for the port and scan paths)
-     - 0.71
-     - 0.94
+     - 0.48
    * - partition ports and control
      - 0.93
      - 0.92
+     - 0.98
+   * - hold buffers (placed for the port and scan paths)
+     - 0.71
+     - 0.94
+     - 0.61
    * - FFT stage 4, delay line
      - 0.68
      - 0.38
-   * - FFT stage 6, butterfly
-     - 0.47
-     - 0.45
+     - 0.38
    * - FFT stage 5, butterfly
      - 0.44
      - 0.47
+     - 0.48
+   * - FFT stage 6, butterfly
+     - 0.47
+     - 0.45
+     - 0.48
+   * - FFT stage 7, butterfly
+     - 0.41
+     - 0.43
+     - 0.45
    * - FFT stage 4, butterfly
      - 0.44
+     - 0.41
      - 0.41
    * - FFT stage 3, butterfly
      - 0.43
      - 0.42
-   * - FFT stage 7, butterfly
-     - 0.41
-     - 0.43
+     - 0.42
    * - FFT stage 2, butterfly
      - 0.39
      - 0.39
+     - 0.41
    * - FFT stage 5, delay line
      - 0.38
+     - 0.24
      - 0.24
    * - FFT stage 1, butterfly
      - 0.34
      - 0.34
+     - 0.35
    * - FFT stage 6, delay line
+     - 0.21
      - 0.21
      - 0.21
    * - FFT stage 7, delay line
      - 0.11
      - 0.12
+     - 0.12
    * - spectrum buffer
+     - 0.09
      - 0.09
      - 0.09
    * - FFT input and control
      - 0.08
      - 0.08
+     - 0.09
    * - section clock gates
+     - 0.01
      - 0.01
      - 0.01
    * - FFT stage 1, delay line
      - 0.00
      - 0.00
+     - 0.00
    * - FFT stage 2, delay line
+     - 0.00
      - 0.00
      - 0.00
    * - total (sign-off's power_mw)
      - 60.01
      - 58.37
+     - 56.10
    * - logic (without register files)
      - 26.94
      - 25.29
+     - 23.02
 
 .. list-table::
    :header-rows: 1
@@ -121,48 +150,63 @@ instances with the register files' estimates add up to sign-off's
    * - Class (mW)
      - vu_fold-r7 (release 1.1)
      - vu_fold-r8 (rings)
+     - vu_fold-r9 (rings, free-clock gates, leaves)
    * - register files, Liberty
+     - 17.08
      - 17.08
      - 17.08
    * - register files, estimate
      - 16.00
      - 16.00
+     - 16.00
    * - combinational, switching and internal
      - 10.51
      - 10.72
+     - 10.91
    * - flip-flops, internal (clock pin and capture)
      - 7.71
      - 6.34
+     - 6.38
    * - clock tree buffers, switching and internal
      - 6.34
      - 5.78
+     - 3.64
    * - flip-flops, output switching
      - 1.42
+     - 1.22
      - 1.22
    * - hold buffers, switching and internal
      - 0.71
      - 0.94
+     - 0.60
    * - leakage, SLVT
      - 0.21
      - 0.23
+     - 0.22
    * - clock gates, switching and internal
      - 0.01
      - 0.03
+     - 0.03
    * - leakage, LVT
+     - 0.02
      - 0.02
      - 0.02
    * - leakage, RVT
      - 0.00
      - 0.00
+     - 0.00
    * - physical, switching and internal
+     - 0.00
      - 0.00
      - 0.00
    * - total (sign-off's power_mw)
      - 60.01
      - 58.37
+     - 56.10
    * - logic (without register files)
      - 26.94
      - 25.29
+     - 23.02
 
 In release 1.1 the register files draw 33.1 mW, half of it the estimate,
 and the logic 26.9 mW. The twiddle multipliers after stages 2, 4 and 6
@@ -226,13 +270,13 @@ four times the partition's figure, 240.0 mW, to give release 1.1's
      - 0.06
    * - reset control
      - 0.01
-   * - partition u_fold3
-     - 0.00
    * - partition u_fold0
      - 0.00
-   * - partition u_fold1
+   * - partition u_fold3
      - 0.00
    * - partition u_fold2
+     - 0.00
+   * - partition u_fold1
      - 0.00
    * - total (sign-off's power_mw)
      - 109.00
@@ -266,9 +310,9 @@ four times the partition's figure, 240.0 mW, to give release 1.1's
      - 0.02
    * - leakage, RVT
      - 0.00
-   * - physical, switching and internal
-     - 0.00
    * - partitions
+     - 0.00
+   * - physical, switching and internal
      - 0.00
    * - total (sign-off's power_mw)
      - 109.00
@@ -525,7 +569,8 @@ power on a routed run.
        280.4 / 215.7 / 182.5 ps at SS / TT / FF. The row gates now take the
        free clock and the section gate's enable in theirs, which passes the
        same edges one gate level higher.
-     - ``vu_fold-r9``, see its record.
+     - ``vu_fold-r9``: latency 203.5 / 159.1 / 136.5 ps, 10 ps under
+       release 1.1's.
    * - Larger clock-tree leaves
      - clock tree buffers
      - Leaves of up to 40 sinks within 60 um instead of the tool's 20
@@ -533,7 +578,10 @@ power on a routed run.
        at TT with an activity of 0.1 on every net, the tree fell from 456
        to 283 buffers and the clock network from 11.1 to 8.0 mW, for 130
        more hold buffers.
-     - ``vu_fold-r9``, see its record.
+     - ``vu_fold-r9``, with the row gates on the free clock: clock tree
+       6.37 to 3.66 mW (722 to 452 buffers), partition 56.10 mW, logic
+       23.02 mW (14.6 % under release 1.1's 26.94 mW). That run's outline
+       was not release 1.1's (``runs/vu_fold-r9.rst``).
    * - Selector inputs of the losing folds
      - flip-flop clock pins and data at the top
      - The spectrum register in front of the selector is clocked only for

@@ -225,3 +225,13 @@ macros.
      - 0
      - not run
      - 8,618 (own count)
+   * - ``vu_fold-r9``
+     - ``f1dee4a`` (outline not yet frozen)
+     - GDS after ECO; sign-off power and slack only (56.10 mW, slack FAIL:
+       hold -9.0 ps at FF); die 119.232 x 155.520 um
+     - +10.2
+     - 0
+     - -9.0
+     - 0
+     - not run
+     - 8,539 (own count)

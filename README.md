@@ -126,11 +126,16 @@ measured on a routed top).
 
 ### Open items
 
-- Release 1.2 has not been built. The power targets (partition at most
-  56.0 mW, block at most 332.0 mW) stand as in doc/power.rst: the
-  partition's best routed figure is given in `runs/vu_fold-r9.rst`, and the
-  top has not been rebuilt with the new partition, the selector change or
-  the flow's scan budgets.
+- Release 1.2 has not been built. Power targets: the partition at most
+  56.0 mW, the block at most 332.0 mW. The best routed partition,
+  `vu_fold-r9`, measured 56.10 mW (logic 26.94 to 23.02 mW, 14.6 %) on a
+  die 2.1 % larger than release 1.1's, and missed hold by 9.0 ps at FF on
+  one register-file address pin (`runs/vu_fold-r9.rst`). The outline is
+  now frozen (commit `c19efba`) and that partition has not been rebuilt on
+  it. The top has not been rebuilt with the new partition, the selector
+  change or the flow's scan budgets, so the block's figure and the top's
+  own 1 mW are not measured; release 1.1's top draws 16.25 mW of its own
+  (doc/power.rst).
 - The top's clock slew at TT depends on the balance's pair order (60.16 ps
   with the other order in release 1.1's first part, limit 60). At the
   clock-tree stage both orders give the named leaf
