@@ -136,6 +136,14 @@ measured on a routed top).
   change or the flow's scan budgets, so the block's figure and the top's
   own 1 mW are not measured; release 1.1's top draws 16.25 mW of its own
   (doc/power.rst).
+- The gate-edge test (`make gate-edges`, own check and on the RTL in CI)
+  counts each gated group's clock edges in the workload against its rule
+  (specification, Clock gating). It catches sign-off's surviving
+  partition mutants 11 (FFT gate held open) and 97 and 100 (score gate held
+  open after reset), rebuilt as RTL patches; the top's survivor 19 (east
+  gate enable) is not caught, since all four partitions raise their
+  spectrum valid on the same edges. Its netlist part has not run yet: no
+  final netlist of the new RTL exists.
 - The top's clock slew at TT depends on the balance's pair order (60.16 ps
   with the other order in release 1.1's first part, limit 60). At the
   clock-tree stage both orders give the named leaf
