@@ -518,3 +518,90 @@ routed run.
      - Run ``make scan-sim`` on the first netlists with rings.
      - Read only. No netlist with rings exists, so the scan shift run was
        not made.
+
+Scorer gate and delay balance
+-----------------------------
+
+Two further power changes were reviewed before their routed runs were
+judged: a clock gate for the scorer's total, exponent and score word
+(``u_scorer.u_total_gate``), and the top's delay balance, which now adds
+BUFx8 SLVT to its masters, takes the pair of least power within 1 ps of
+the smallest miss, and places each clock gate's delay behind the gate. The
+review ran the testbench, the mutants, the four-state run and the gate
+edge test on the changed RTL, and a Verilator bench of its own that runs
+the old and the new scorer side by side behind their score gates (seeds 1
+to 20, 400,000 edges each, with back-to-back and stalled bins, framing
+errors, idle gaps, resets of 1 to 20 cycles and ``scan_en`` pulses). It
+found no mismatch, and no edge at which an old enable loads while the new
+gate is closed. The same bench fails on every copy whose gate enable drops
+one of its terms. The balance was read, and its pair rules were simulated
+in a script with the steps of ``oronsay_vu-r9``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-10
+     - A delay behind a gate moves the gate's clock pin earlier by the
+       whole delay, so its enable loses that much setup. The worst setup
+       path of ``oronsay_vu-r9`` at SS ends on
+       ``g_fold[0].u_dist/u_dist_gate/u_icg/ENA`` with +29.3 ps.
+     - moderate
+     - Read the enable slacks on the routed top. The flow's repair after
+       the balance sees them.
+     - Open: no routed top with the new balance has been timed yet.
+   * - PR-11
+     - ``set_routing_layers -clock`` binds only the clock nets that drive
+       no clock pin, so it cannot move a leaf off M2 and M3, and the kit's
+       own routing setup already stores M4 to M7 for those nets (shown on
+       a small design of 60 flip-flops).
+     - minor
+     - The setting was dropped. The leaves' slew is judged on the routed
+       top.
+     - Read and shown on a small design only.
+   * - PR-12
+     - Aiming the first round at 90 % of each need leaves 5 to 8 ps that
+       the finest step (13.0 ps at SS) cannot fill: in the simulation the
+       mean miss rose from 1.34 to 3.35 ps.
+     - minor
+     - The first round aims one finest step short of each need.
+     - At the clock-tree stage on vu_fold-r10's views, the mouths' distribution gates came out between +4.7/-5.8 and +13.9/-8.4 ps (SS/FF) from their target; not routed.
+   * - PR-13
+     - The power tolerance of 1 ps can cost each pair 1 ps of miss, while
+       E2 of ``u_fold2`` stood at +19.0 ps at SS (limit 20).
+     - moderate
+     - Read E2 at every corner on the routed top.
+     - Open: E2 is read on the routed top.
+   * - PR-14
+     - The two runs of a pair were placed in the order of their masters'
+       names, so a small buffer could drive a gate's whole tree.
+     - minor
+     - The wider master stands at the load end of both kinds of chain.
+     - Scratch clock-tree runs with the pair order and its reverse on oronsay_vu-r9's placement gave the same 4_cts.odb (MD5 20941648).
+   * - PR-15
+     - The texts on the balance (this document's PR-1, the README's open
+       items, the comments on the pair order) described the old rule.
+     - minor
+     - Brought up to the new rule.
+     - This commit.
+   * - PR-16
+     - The total gate's enable repeats the scorer gate's enable, which
+       already contains its own terms, and so lengthens its path.
+     - none
+     - Kept, so that the total gate passes no edge that the scorer's gate
+       does not pass, by construction rather than by the contents of
+       ``score_busy``. The enable's slack is read on the routed partition.
+     - Open: the partition with the gate is being routed.
+   * - PR-17
+     - The 162 registers behind the new gate change the partition's clock
+       tree, so the stated clock-port latency and the hold repair change
+       with it.
+     - moderate
+     - Measure the latency on the routed partition with the gate and state
+       it before the top is built on it.
+     - Open: the partition with the gate is being routed.

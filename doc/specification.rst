@@ -606,20 +606,23 @@ corner in flat timing.
      - Stated latency
      - Spread of the sinks
    * - SS
-     - 213 ps
-     - 200 to 246 ps
+     - 205 ps
+     - 188 to 231 ps
    * - TT
-     - 167 ps
-     - 155 to 193 ps
+     - 161 ps
+     - 146 to 184 ps
    * - FF
-     - 143 ps
-     - 132 to 170 ps
+     - 138 ps
+     - 124 to 163 ps
 
-The figures come from vu_fold-r6 (routed, after its ECO, with the flow's
-extracted parasitics; ``flow/vu_fold/latency.tcl`` at each corner), before
-the top's tree of oronsay_vu-r5 was built. The partition's tree uses SLVT
-buffers up to BUFx16f, which took the mean arrival at placement from 335 to
-285 ps at SS and halved its buffer count.
+The figures come from vu_fold-r10 (routed, after its ECO, with the flow's
+extracted parasitics; ``flow/vu_fold/latency.tcl`` at each corner: 205.0,
+160.5 and 137.8 ps over 5,724 sinks), the partition with the FFT's register
+rings and their row gates on the free clock, before the top's tree was
+built on it. Release 1.1 stated 213, 167 and 143 ps from
+vu_fold-r6. The partition's tree uses SLVT buffers up to BUFx16f, which
+took the mean arrival at placement from 335 to 285 ps at SS and halved its
+buffer count.
 
 Partition inputs
 ~~~~~~~~~~~~~~~~

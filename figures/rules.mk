@@ -138,9 +138,9 @@ flat-timing-fails: figures-names figures-liberty
 # its clock pin is held to a stated figure, the E2 offset to none, and the
 # skew and insertion over both levels to their limits
 FIGURES_CLOCK_CORNERS ?= SS TT FF
-FIGURES_FOLD_LATENCY_SS ?= 213
-FIGURES_FOLD_LATENCY_TT ?= 167
-FIGURES_FOLD_LATENCY_FF ?= 143
+FIGURES_FOLD_LATENCY_SS ?= 205
+FIGURES_FOLD_LATENCY_TT ?= 161
+FIGURES_FOLD_LATENCY_FF ?= 138
 FIGURES_FOLD_LATENCY_TOLERANCE ?= 20
 FIGURES_E2_OFFSET ?= 20
 FIGURES_SKEW_LIMIT ?= 100

@@ -223,7 +223,7 @@ GATE_EDGES_FAULT := $(GATE_EDGES_DIR)/fault
 
 gate-edges-fails:
 	mkdir -p $(GATE_EDGES_FAULT)/fft $(GATE_EDGES_FAULT)/score $(GATE_EDGES_FAULT)/row
-	sed 's/(~reset_n | sample_valid | fft_valid | (fft_frames != 2.d0))/(1'"'"'b1)/' \
+	sed 's/assign fft_enable = ~reset_n | sample_valid | fft_valid | (fft_frames != 2.d0);/assign fft_enable = 1'"'"'b1;/' \
 	  rtl/vu_fold.sv > $(GATE_EDGES_FAULT)/fft/vu_fold.sv
 	test $$(diff rtl/vu_fold.sv $(GATE_EDGES_FAULT)/fft/vu_fold.sv | grep -c '^>') -eq 1
 	! $(NETSIM_MAKE) gate-edges-rtl GATE_EDGES_DIR=$(GATE_EDGES_FAULT)/fft \
