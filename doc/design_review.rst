@@ -554,7 +554,9 @@ in a script with the steps of ``oronsay_vu-r9``.
      - moderate
      - Read the enable slacks on the routed top. The flow's repair after
        the balance sees them.
-     - Open: no routed top with the new balance has been timed yet.
+     - ``oronsay_vu-r10`` (the balance before rows PR-11, PR-12 and
+       PR-14): worst setup +73.5 ps at SS, on
+       ``u_writer/g_slot[4].u_slot_gate/u_icg/ENA``.
    * - PR-11
      - ``set_routing_layers -clock`` binds only the clock nets that drive
        no clock pin, so it cannot move a leaf off M2 and M3, and the kit's
@@ -563,7 +565,9 @@ in a script with the steps of ``oronsay_vu-r9``.
      - minor
      - The setting was dropped. The leaves' slew is judged on the routed
        top.
-     - Read and shown on a small design only.
+     - Shown on a small design. ``oronsay_vu-r10`` ran with the setting;
+       its worst clock slew at TT, 61.2 ps, lies on a reader leaf that the
+       leaf split left whole.
    * - PR-12
      - Aiming the first round at 90 % of each need leaves 5 to 8 ps that
        the finest step (13.0 ps at SS) cannot fill: in the simulation the
@@ -576,7 +580,8 @@ in a script with the steps of ``oronsay_vu-r9``.
        E2 of ``u_fold2`` stood at +19.0 ps at SS (limit 20).
      - moderate
      - Read E2 at every corner on the routed top.
-     - Open: E2 is read on the routed top.
+     - Open: the clock figures (E2 at every corner) have not run on
+       ``oronsay_vu-r10``.
    * - PR-14
      - The two runs of a pair were placed in the order of their masters'
        names, so a small buffer could drive a gate's whole tree.
@@ -596,7 +601,8 @@ in a script with the steps of ``oronsay_vu-r9``.
      - Kept, so that the total gate passes no edge that the scorer's gate
        does not pass, by construction rather than by the contents of
        ``score_busy``. The enable's slack is read on the routed partition.
-     - Open: the partition with the gate is being routed.
+     - vu_fold-r11: sign-off slack passed with setup +8.5 ps at SS; the
+       enable's own slack was not read apart.
    * - PR-17
      - The 162 registers behind the new gate change the partition's clock
        tree, so the stated clock-port latency and the hold repair change
@@ -604,4 +610,5 @@ in a script with the steps of ``oronsay_vu-r9``.
      - moderate
      - Measure the latency on the routed partition with the gate and state
        it before the top is built on it.
-     - Open: the partition with the gate is being routed.
+     - vu_fold-r11: latency 213.1 / 167.0 / 143.6 ps, now stated; 559
+       more hold buffers, hold +2.4 ps at FF. No top on these views yet.

@@ -31,83 +31,125 @@ instances with the register files' estimates add up to sign-off's
      - vu_fold-r7 (release 1.1)
      - vu_fold-r8 (rings)
      - vu_fold-r9 (rings, free-clock gates, leaves)
+     - vu_fold-r10 (r9, frozen outline)
+     - vu_fold-r11 (scorer total gate)
    * - register files
      - 33.08
      - 33.08
      - 33.08
+     - 33.08
+     - 33.07
    * - clock tree
      - 6.37
      - 5.82
+     - 3.66
+     - 3.66
      - 3.66
    * - FFT twiddle multiplier after stage 4
      - 3.91
      - 3.89
      - 3.89
+     - 3.90
+     - 3.92
    * - FFT twiddle multiplier after stage 2
      - 3.38
      - 3.36
      - 3.39
+     - 3.40
+     - 3.38
    * - resampler
      - 2.60
      - 2.59
      - 2.64
+     - 2.65
+     - 2.61
    * - scorer
      - 1.88
      - 1.89
      - 1.87
+     - 1.87
+     - 1.75
    * - FFT twiddle multiplier after stage 6
      - 1.37
      - 1.38
      - 1.37
+     - 1.37
+     - 1.38
    * - FFT stage 3, delay line
      - 1.28
      - 0.48
      - 0.48
+     - 0.48
+     - 0.46
    * - partition ports and control
      - 0.93
      - 0.92
      - 0.98
+     - 0.96
+     - 0.95
    * - hold buffers (placed for the port and scan paths)
      - 0.71
      - 0.94
      - 0.61
+     - 0.67
+     - 0.79
    * - FFT stage 4, delay line
      - 0.68
      - 0.38
+     - 0.38
+     - 0.39
      - 0.38
    * - FFT stage 5, butterfly
      - 0.44
      - 0.47
      - 0.48
+     - 0.49
+     - 0.46
    * - FFT stage 6, butterfly
      - 0.47
      - 0.45
      - 0.48
+     - 0.47
+     - 0.46
    * - FFT stage 7, butterfly
      - 0.41
      - 0.43
      - 0.45
+     - 0.45
+     - 0.44
    * - FFT stage 4, butterfly
      - 0.44
+     - 0.41
+     - 0.41
      - 0.41
      - 0.41
    * - FFT stage 3, butterfly
      - 0.43
      - 0.42
      - 0.42
+     - 0.42
+     - 0.41
    * - FFT stage 2, butterfly
      - 0.39
      - 0.39
      - 0.41
+     - 0.41
+     - 0.35
    * - FFT stage 5, delay line
      - 0.38
+     - 0.24
+     - 0.24
      - 0.24
      - 0.24
    * - FFT stage 1, butterfly
      - 0.34
      - 0.34
      - 0.35
+     - 0.35
+     - 0.32
    * - FFT stage 6, delay line
+     - 0.21
+     - 0.21
      - 0.21
      - 0.21
      - 0.21
@@ -115,15 +157,23 @@ instances with the register files' estimates add up to sign-off's
      - 0.11
      - 0.12
      - 0.12
+     - 0.12
+     - 0.12
    * - spectrum buffer
      - 0.09
      - 0.09
      - 0.09
+     - 0.09
+     - 0.08
    * - FFT input and control
      - 0.08
      - 0.08
      - 0.09
+     - 0.08
+     - 0.08
    * - section clock gates
+     - 0.01
+     - 0.01
      - 0.01
      - 0.01
      - 0.01
@@ -131,7 +181,11 @@ instances with the register files' estimates add up to sign-off's
      - 0.00
      - 0.00
      - 0.00
+     - 0.00
+     - 0.00
    * - FFT stage 2, delay line
+     - 0.00
+     - 0.00
      - 0.00
      - 0.00
      - 0.00
@@ -139,10 +193,14 @@ instances with the register files' estimates add up to sign-off's
      - 60.01
      - 58.37
      - 56.10
+     - 56.18
+     - 55.95
    * - logic (without register files)
      - 26.94
      - 25.29
      - 23.02
+     - 23.10
+     - 22.89
 
 .. list-table::
    :header-rows: 1
@@ -151,11 +209,17 @@ instances with the register files' estimates add up to sign-off's
      - vu_fold-r7 (release 1.1)
      - vu_fold-r8 (rings)
      - vu_fold-r9 (rings, free-clock gates, leaves)
+     - vu_fold-r10 (r9, frozen outline)
+     - vu_fold-r11 (scorer total gate)
    * - register files, Liberty
      - 17.08
      - 17.08
      - 17.08
+     - 17.08
+     - 17.07
    * - register files, estimate
+     - 16.00
+     - 16.00
      - 16.00
      - 16.00
      - 16.00
@@ -163,31 +227,47 @@ instances with the register files' estimates add up to sign-off's
      - 10.51
      - 10.72
      - 10.91
+     - 10.91
+     - 10.72
    * - flip-flops, internal (clock pin and capture)
      - 7.71
      - 6.34
      - 6.38
+     - 6.39
+     - 6.21
    * - clock tree buffers, switching and internal
      - 6.34
      - 5.78
      - 3.64
+     - 3.64
+     - 3.63
    * - flip-flops, output switching
      - 1.42
      - 1.22
      - 1.22
+     - 1.22
+     - 1.27
    * - hold buffers, switching and internal
      - 0.71
      - 0.94
      - 0.60
+     - 0.67
+     - 0.79
    * - leakage, SLVT
      - 0.21
      - 0.23
+     - 0.22
+     - 0.22
      - 0.22
    * - clock gates, switching and internal
      - 0.01
      - 0.03
      - 0.03
+     - 0.03
+     - 0.03
    * - leakage, LVT
+     - 0.02
+     - 0.02
      - 0.02
      - 0.02
      - 0.02
@@ -195,7 +275,11 @@ instances with the register files' estimates add up to sign-off's
      - 0.00
      - 0.00
      - 0.00
+     - 0.00
+     - 0.00
    * - physical, switching and internal
+     - 0.00
+     - 0.00
      - 0.00
      - 0.00
      - 0.00
@@ -203,10 +287,14 @@ instances with the register files' estimates add up to sign-off's
      - 60.01
      - 58.37
      - 56.10
+     - 56.18
+     - 55.95
    * - logic (without register files)
      - 26.94
      - 25.29
      - 23.02
+     - 23.10
+     - 22.89
 
 In release 1.1 the register files draw 33.1 mW, half of it the estimate,
 and the logic 26.9 mW. The twiddle multipliers after stages 2, 4 and 6
@@ -223,106 +311,157 @@ own), so its ``power_mw`` is the top's own part. Sign-off's full run adds
 four times the partition's figure, 240.0 mW, to give release 1.1's
 349.0 mW.
 
+``oronsay_vu-r10`` is the top built on ``vu_fold-r10``'s views, measured
+with ``signoff run --only power,slack,clocks,electrical`` beside that
+partition's full run, so it counts each partition at 56.18 mW (the table
+reads that figure with ``--fold``).
+
 .. list-table::
    :header-rows: 1
 
    * - Unit (mW)
      - oronsay_vu-r9 (release 1.1)
+     - oronsay_vu-r10
    * - cube banks
      - 92.77
+     - 92.77
+   * - partition u_fold0
+     - 0.00
+     - 56.18
+   * - partition u_fold3
+     - 0.00
+     - 56.18
+   * - partition u_fold2
+     - 0.00
+     - 56.18
+   * - partition u_fold1
+     - 0.00
+     - 56.18
    * - clock tree
      - 5.64
+     - 4.67
    * - top ports and other logic
      - 3.18
+     - 3.19
    * - reader and window bus
      - 1.85
+     - 1.81
    * - mouth 3, distribution (E2)
      - 1.02
+     - 0.98
    * - mouth 0, distribution (E2)
      - 1.00
+     - 0.99
    * - mouth 1, distribution (E2)
+     - 0.98
      - 0.98
    * - mouth 2, distribution (E2)
      - 0.97
+     - 0.97
    * - input skid and writer
+     - 0.44
      - 0.44
    * - hold buffers
      - 0.35
+     - 0.29
    * - selector and east port
      - 0.15
+     - 0.14
    * - mouth 0, capture at the mouth
+     - 0.10
      - 0.10
    * - mouth 1, capture at the mouth
      - 0.09
+     - 0.09
    * - mouth 2, capture at the mouth
+     - 0.07
      - 0.07
    * - mouth 3, capture at the mouth
      - 0.07
+     - 0.07
    * - mouth 0, capture at the selector
      - 0.06
+     - 0.02
    * - mouth 1, capture at the selector
      - 0.06
+     - 0.03
    * - mouth 3, capture at the selector
      - 0.06
+     - 0.02
    * - mouth 2, capture at the selector
      - 0.06
+     - 0.01
    * - configuration ring and core
+     - 0.06
      - 0.06
    * - reset control
      - 0.01
-   * - partition u_fold0
-     - 0.00
-   * - partition u_fold3
-     - 0.00
-   * - partition u_fold2
-     - 0.00
-   * - partition u_fold1
-     - 0.00
+     - 0.01
    * - total (sign-off's power_mw)
      - 109.00
+     - 332.45
    * - logic (without register files)
      - 16.25
+     - 14.97
 
 .. list-table::
    :header-rows: 1
 
    * - Class (mW)
      - oronsay_vu-r9 (release 1.1)
+     - oronsay_vu-r10
+   * - partitions
+     - 0.00
+     - 224.73
    * - register files, Liberty
      - 52.74
+     - 52.75
    * - register files, estimate
+     - 40.00
      - 40.00
    * - clock tree buffers, switching and internal
      - 5.61
+     - 4.64
    * - combinational, switching and internal
      - 5.55
+     - 5.47
    * - flip-flops, internal (clock pin and capture)
      - 4.07
+     - 3.93
    * - flip-flops, output switching
      - 0.57
+     - 0.54
    * - hold buffers, switching and internal
      - 0.35
+     - 0.29
    * - leakage, SLVT
      - 0.05
+     - 0.04
    * - clock gates, switching and internal
      - 0.05
+     - 0.04
    * - leakage, LVT
+     - 0.02
      - 0.02
    * - leakage, RVT
      - 0.00
-   * - partitions
      - 0.00
    * - physical, switching and internal
      - 0.00
+     - 0.00
    * - total (sign-off's power_mw)
      - 109.00
+     - 332.45
    * - logic (without register files)
      - 16.25
+     - 14.97
 
 The banks draw 92.8 mW, of which 40.0 mW is the estimate. Of the top's
 own 16.3 mW, the clock tree takes 5.6 mW (636 buffers, of which the
 balance's ``clkdelay`` buffers, 187 of its 191, draw 1.7 mW), each mouth's distribution
 registers 1.0 mW and the reader with the window bus 1.9 mW.
+In ``oronsay_vu-r10`` the top's own logic is 14.97 mW, and its clock tree
+4.67 mW with 605 buffers.
 
 Workload activity
 -----------------
@@ -588,7 +727,25 @@ power on a routed run.
        the fold that the selector sends east (specification, Selector).
        The winner is known four cycles before its first word arrives.
      - In the RTL workload the four registers take 6,244 edges where they
-       took 24,676. Routed power of the top: see its record.
+       took 24,676. ``oronsay_vu-r10``: the four captures at the selector
+       0.24 to 0.08 mW.
+   * - Delay balance by power
+     - the top's clock tree (delay buffers)
+     - The balance adds BUFx8 SLVT to its masters, whose step costs about
+       half of BUFx12f SLVT's power for each picosecond at the same SS/FF
+       ratio, takes the pair of least power within 1 ps of the smallest
+       miss, and places each clock gate's delay behind the gate, where it
+       switches only in the cycles that the gate passes (the writer's
+       slot gates pass 28 edges of the workload's 8,850).
+     - ``oronsay_vu-r10``: the top's clock tree 5.64 to 4.67 mW, its own
+       logic 16.25 to 14.97 mW.
+   * - Scorer total gate
+     - flip-flop clock pins in the scorer
+     - The scorer's total, exponent and score word (162 flip-flops) load
+       in 7 edges of each bin and take their clock through a gate of their
+       own (specification, Clock gating).
+     - ``vu_fold-r11``: 56.18 to 55.95 mW, scorer 1.87 to 1.75 mW, for
+       559 more hold buffers and a clock-port latency 8 ps later at SS.
 
 Not taken
 ---------

@@ -606,23 +606,23 @@ corner in flat timing.
      - Stated latency
      - Spread of the sinks
    * - SS
-     - 205 ps
-     - 188 to 231 ps
+     - 213 ps
+     - 190 to 253 ps
    * - TT
-     - 161 ps
-     - 146 to 184 ps
+     - 167 ps
+     - 147 to 201 ps
    * - FF
-     - 138 ps
-     - 124 to 163 ps
+     - 144 ps
+     - 125 to 174 ps
 
-The figures come from vu_fold-r10 (routed, after its ECO, with the flow's
-extracted parasitics; ``flow/vu_fold/latency.tcl`` at each corner: 205.0,
-160.5 and 137.8 ps over 5,724 sinks), the partition with the FFT's register
-rings and their row gates on the free clock, before the top's tree was
-built on it. Release 1.1 stated 213, 167 and 143 ps from
-vu_fold-r6. The partition's tree uses SLVT buffers up to BUFx16f, which
-took the mean arrival at placement from 335 to 285 ps at SS and halved its
-buffer count.
+The figures come from vu_fold-r11 (routed, after its ECO, with the flow's
+extracted parasitics; ``flow/vu_fold/latency.tcl`` at each corner: 213.1,
+167.0 and 143.6 ps over 5,724 sinks), the partition with the FFT's
+register rings, their row gates on the free clock and the scorer's total
+gate. vu_fold-r10, without that gate, gave 205.0, 160.5 and 137.8 ps, and
+release 1.1 stated 213, 167 and 143 ps from vu_fold-r6. The partition's
+tree uses SLVT buffers up to BUFx16f, which took the mean arrival at
+placement from 335 to 285 ps at SS and halved its buffer count.
 
 Partition inputs
 ~~~~~~~~~~~~~~~~
@@ -964,6 +964,11 @@ open in mode ``func`` once the reset has ended.
      - spectrum buffer
      - from the edge that takes FFT word 0 of a bin to the edge that clears
        the last ``out_spec_valid`` of that bin
+   * - ``u_scorer.u_total_gate`` (partition)
+     - scorer's total, exponent and score word
+     - from the edge after the last sum of a bin, through the settling of
+       its carries, to the edge that loads the score word; on the free
+       clock, and never open when the scorer's gate is closed
    * - ``u_fft.u_stageN.g_register.u_delay.g_ring.g_row[k].u_row_gate``,
        N = 3, 4, 5
      - row k of a register delay line of depth 16, 8 or 4 (DEPTH - 1 rows)
@@ -996,6 +1001,8 @@ a window (edge p), the partition's gates are open at these edges:
      - p + 154 to p + 297
    * - ``u_spectrum_gate``
      - p + 154 to p + 428
+   * - ``u_scorer.u_total_gate``
+     - p + 290 to p + 296
 
 Resets
 ------

@@ -176,10 +176,15 @@ def main():
     parser.add_argument("--level", choices=["vu_fold", "oronsay_vu"], required=True)
     parser.add_argument("--limits", required=True, help="the level's limits file, for the register-file estimate")
     parser.add_argument("--json", type=Path, help="write the tables as JSON")
+    parser.add_argument("--fold", type=Path,
+                        help="the partition's own full sign-off folder, whose power_mw the top counts for each partition")
     args = parser.parse_args()
 
     rows = read_instances(args.folder)
     report, figures = read_report(args.folder)
+    fold_power = None
+    if args.fold:
+        fold_power = float(read_report(args.fold)[1]["power_mw"])
     estimates = macro_estimates(args.limits)
     unit_of = partition_unit if args.level == "vu_fold" else top_unit
 
@@ -203,6 +208,9 @@ def main():
                     unit = "register files"
                 units[unit] = units.get(unit, 0.0) + milliwatts + estimate
             else:
+                # a full sign-off counts each partition at its own run's figure, not at its instance row
+                if fold_power is not None and milliwatts == 0.0:
+                    milliwatts = fold_power
                 classes["partitions"] = classes.get("partitions", 0.0) + milliwatts
                 units[unit] = units.get(unit, 0.0) + milliwatts
             continue

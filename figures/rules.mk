@@ -138,9 +138,9 @@ flat-timing-fails: figures-names figures-liberty
 # its clock pin is held to a stated figure, the E2 offset to none, and the
 # skew and insertion over both levels to their limits
 FIGURES_CLOCK_CORNERS ?= SS TT FF
-FIGURES_FOLD_LATENCY_SS ?= 205
-FIGURES_FOLD_LATENCY_TT ?= 161
-FIGURES_FOLD_LATENCY_FF ?= 138
+FIGURES_FOLD_LATENCY_SS ?= 213
+FIGURES_FOLD_LATENCY_TT ?= 167
+FIGURES_FOLD_LATENCY_FF ?= 144
 FIGURES_FOLD_LATENCY_TOLERANCE ?= 20
 FIGURES_E2_OFFSET ?= 20
 FIGURES_SKEW_LIMIT ?= 100
@@ -245,7 +245,7 @@ power-table:
 	$(FIGURES_POWER) $(FIGURES_FOLD_SIGNOFF) --level vu_fold --limits signoff/vu_fold.limits.toml \
 	  --json $(FIGURES_BUILD)/power/vu_fold.json
 	$(FIGURES_POWER) $(FIGURES_TOP_SIGNOFF) --level oronsay_vu --limits signoff/oronsay_vu.limits.toml \
-	  --json $(FIGURES_BUILD)/power/oronsay_vu.json
+	  --fold $(FIGURES_FOLD_SIGNOFF) --json $(FIGURES_BUILD)/power/oronsay_vu.json
 
 # fails on an instance table cut short, which no longer adds up to sign-off's
 # figure, and on a missing table

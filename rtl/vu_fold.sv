@@ -77,9 +77,13 @@ module vu_fold #(
     .gated_clk   (fft_clk)
   );
 
+  // the scorer's gate enable, which the scorer's total gate takes too
+  logic score_enable;
+  assign score_enable = ~reset_n | fft_valid | score_busy;
+
   vu_clock_gate u_score_gate (
     .clk         (clk),
-    .enable      (~reset_n | fft_valid | score_busy),
+    .enable      (score_enable),
     .test_enable (scan_en),
     .gated_clk   (score_clk)
   );
@@ -154,15 +158,18 @@ module vu_fold #(
   // scorer and spectrum buffer, both fed from the FFT output register
 
   vu_scorer u_scorer (
-    .clk       (score_clk),
-    .rst_n     (reset_n),
-    .in_valid  (fft_valid),
-    .in_bin    (fft_bin),
-    .in_i      (fft_i),
-    .in_q      (fft_q),
-    .out_valid (out_score_valid),
-    .out_score (out_score),
-    .busy      (score_busy)
+    .clk         (score_clk),
+    .free_clk    (clk),
+    .clk_enable  (score_enable),
+    .test_enable (scan_en),
+    .rst_n       (reset_n),
+    .in_valid    (fft_valid),
+    .in_bin      (fft_bin),
+    .in_i        (fft_i),
+    .in_q        (fft_q),
+    .out_valid   (out_score_valid),
+    .out_score   (out_score),
+    .busy        (score_busy)
   );
 
   vu_spectrum_buffer u_spectrum_buffer (

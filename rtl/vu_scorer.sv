@@ -1,5 +1,8 @@
 module vu_scorer (
   input  logic               clk,
+  input  logic               free_clk,
+  input  logic               clk_enable,
+  input  logic               test_enable,
   input  logic               rst_n,
   input  logic               in_valid,
   input  logic [6:0]         in_bin,
@@ -261,6 +264,21 @@ module vu_scorer (
     end
   end
 
+  // The total, the exponent and the score word load only in the last
+  // cycles of a bin, from the last sum to the score word (p + 290 to
+  // p + 296). Their gate runs on the free clock, as the delay lines' row
+  // gates do, with the scorer's gate enable in its own, so that the scorer's
+  // gate adds no second gate's delay to them.
+
+  logic total_clk;
+
+  vu_clock_gate u_total_gate (
+    .clk         (free_clk),
+    .enable      (clk_enable & (~rst_n | settle_step | settling[SETTLE] | exponent_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (total_clk)
+  );
+
   for (genvar index = 0; index < SEGMENTS; index++) begin : g_settle
     localparam int LOW = SEGMENT * index;
     localparam int SIZE = (index == SEGMENTS - 1) ? 118 - LOW : SEGMENT;
@@ -280,7 +298,7 @@ module vu_scorer (
 
     assign next = SPAN'(base) + SPAN'(pending);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge total_clk) begin
       if (settle_step) begin
         total[LOW +: SIZE] <= SIZE'(next);
       end
@@ -288,7 +306,7 @@ module vu_scorer (
 
     if (index < SEGMENTS - 1) begin : g_carry
       logic carry_out;
-      always_ff @(posedge clk) begin
+      always_ff @(posedge total_clk) begin
         if (settle_step) begin
           carry_out <= next[SIZE];
         end
@@ -301,7 +319,7 @@ module vu_scorer (
   logic [6:0]  exponent;
   logic [24:0] mantissa;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge total_clk) begin
     if (settling[SETTLE]) begin
       exponent <= excess_118(total);
     end
@@ -309,7 +327,7 @@ module vu_scorer (
 
   assign mantissa = 25'(total >> exponent);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge total_clk) begin
     if (!rst_n) begin
       out_score <= '0;
     end else if (exponent_valid) begin

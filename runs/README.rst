@@ -235,3 +235,13 @@ macros.
      - 0
      - not run
      - 8,539 (own count)
+   * - ``vu_fold-r10``
+     - ``c19efba`` (outline frozen)
+     - GDS after ECO; full sign-off without the lock (FAIL: record only,
+       56.18 mW)
+     - +9.0
+     - 0
+     - +1.6
+     - 0
+     - pass
+     - 8,629

@@ -23,6 +23,7 @@ RULES = {
     "resample": 0, "fft": 1, "score": 2, "spectrum": 3, "row": 4,
     "window": 5, "write": 6, "slot": 7, "dist": 8,
     "mouth_score": 9, "mouth_spec": 10, "select_score": 11, "select_spec": 12, "east": 13,
+    "total": 14,
 }
 
 
@@ -55,6 +56,7 @@ def gate_list():
             (f"{fold}.u_resample_gate", "resample", index, 0, 0),
             (f"{fold}.u_score_gate", "score", index, 0, 0),
             (f"{fold}.u_spectrum_gate", "spectrum", index, 0, 0),
+            (f"{fold}.u_scorer.u_total_gate", "total", index, 0, 0),
         ]
         for stage, depth in ROW_STAGES:
             for row in range(depth - 1):

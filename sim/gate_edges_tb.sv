@@ -31,6 +31,11 @@ module gate_edges_tb;
   localparam int OUTPUT_FROM = 8 + 146;
   localparam int SCORE_UNTIL = OUTPUT_FROM + 143;
   localparam int SPECTRUM_UNTIL = OUTPUT_FROM + 274;
+  // the scorer's total, exponent and score word: from the edge after the
+  // last sum of a bin, through the five settling edges, to the edge that
+  // loads the score word, one edge ahead of the one that clears its valid
+  localparam int TOTAL_FROM = SCORE_UNTIL - 7;
+  localparam int TOTAL_UNTIL = SCORE_UNTIL - 1;
 
   logic        clk = 1'b0;
   logic        ring_clk = 1'b0;
@@ -197,6 +202,7 @@ module gate_edges_tb;
   bit [PARTITIONS-1:0] fft_open [MAX_EDGES];
   bit [PARTITIONS-1:0] score_open [MAX_EDGES];
   bit [PARTITIONS-1:0] spectrum_open [MAX_EDGES];
+  bit [PARTITIONS-1:0] total_open [MAX_EDGES];
 
   task automatic mark_windows();
     for (int t = 0; t < MAX_EDGES; t++) begin
@@ -224,6 +230,9 @@ module gate_edges_tb;
           end
           for (int later = t + OUTPUT_FROM; later <= t + SPECTRUM_UNTIL && later < MAX_EDGES; later++) begin
             spectrum_open[later][fold] = 1'b1;
+          end
+          for (int later = t + TOTAL_FROM; later <= t + TOTAL_UNTIL && later < MAX_EDGES; later++) begin
+            total_open[later][fold] = 1'b1;
           end
         end
       end
@@ -268,6 +277,7 @@ module gate_edges_tb;
         // only the partition whose word leaves east on the next edge
         12: open = top_reset[t] || (spec_at[t - 1][fold] && t + 2 < MAX_EDGES && east_fold_at[t + 2] == fold);
         13: open = top_reset[t] || east_at[t + 1];
+        14: open = fold_reset[t][fold] || total_open[t][fold];
         default: open = 1'b0;
       endcase
       total += open;

@@ -222,7 +222,7 @@ activity-fails: activity
 GATE_EDGES_FAULT := $(GATE_EDGES_DIR)/fault
 
 gate-edges-fails:
-	mkdir -p $(GATE_EDGES_FAULT)/fft $(GATE_EDGES_FAULT)/score $(GATE_EDGES_FAULT)/row
+	mkdir -p $(GATE_EDGES_FAULT)/fft $(GATE_EDGES_FAULT)/score $(GATE_EDGES_FAULT)/total $(GATE_EDGES_FAULT)/row
 	sed 's/assign fft_enable = ~reset_n | sample_valid | fft_valid | (fft_frames != 2.d0);/assign fft_enable = 1'"'"'b1;/' \
 	  rtl/vu_fold.sv > $(GATE_EDGES_FAULT)/fft/vu_fold.sv
 	test $$(diff rtl/vu_fold.sv $(GATE_EDGES_FAULT)/fft/vu_fold.sv | grep -c '^>') -eq 1
@@ -230,12 +230,19 @@ gate-edges-fails:
 	  GATE_EDGES_RTL="$(filter-out rtl/vu_fold.sv,$(GATE_EDGES_RTL)) $(GATE_EDGES_FAULT)/fft/vu_fold.sv" \
 	  > $(GATE_EDGES_FAULT)/fft.log 2>&1
 	grep "^gate u_fold0.u_fft_gate: .*FAIL" $(GATE_EDGES_FAULT)/fft.log
-	sed 's/(~reset_n | fft_valid | score_busy)/(1'"'"'b1)/' rtl/vu_fold.sv > $(GATE_EDGES_FAULT)/score/vu_fold.sv
+	sed 's/\.enable      (score_enable)/.enable      (1'"'"'b1)/' rtl/vu_fold.sv > $(GATE_EDGES_FAULT)/score/vu_fold.sv
 	test $$(diff rtl/vu_fold.sv $(GATE_EDGES_FAULT)/score/vu_fold.sv | grep -c '^>') -eq 1
 	! $(NETSIM_MAKE) gate-edges-rtl GATE_EDGES_DIR=$(GATE_EDGES_FAULT)/score \
 	  GATE_EDGES_RTL="$(filter-out rtl/vu_fold.sv,$(GATE_EDGES_RTL)) $(GATE_EDGES_FAULT)/score/vu_fold.sv" \
 	  > $(GATE_EDGES_FAULT)/score.log 2>&1
 	grep "^gate u_fold0.u_score_gate: .*FAIL" $(GATE_EDGES_FAULT)/score.log
+	sed 's/(clk_enable \& (~rst_n | settle_step | settling\[SETTLE\] | exponent_valid))/(clk_enable)/' \
+	  rtl/vu_scorer.sv > $(GATE_EDGES_FAULT)/total/vu_scorer.sv
+	test $$(diff rtl/vu_scorer.sv $(GATE_EDGES_FAULT)/total/vu_scorer.sv | grep -c '^>') -eq 1
+	! $(NETSIM_MAKE) gate-edges-rtl GATE_EDGES_DIR=$(GATE_EDGES_FAULT)/total \
+	  GATE_EDGES_RTL="$(filter-out rtl/vu_scorer.sv,$(GATE_EDGES_RTL)) $(GATE_EDGES_FAULT)/total/vu_scorer.sv" \
+	  > $(GATE_EDGES_FAULT)/total.log 2>&1
+	grep "^gate u_fold0.u_scorer.u_total_gate: .*FAIL" $(GATE_EDGES_FAULT)/total.log
 	sed 's/(~rst_n | row_select\[row\])/(~rst_n | row_select[row] | (DEPTH == 8 \&\& row == 2))/' \
 	  rtl/vu_fft_register_delay.sv > $(GATE_EDGES_FAULT)/row/vu_fft_register_delay.sv
 	test $$(diff rtl/vu_fft_register_delay.sv $(GATE_EDGES_FAULT)/row/vu_fft_register_delay.sv | grep -c '^>') -eq 1

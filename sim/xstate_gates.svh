@@ -1,5 +1,6 @@
-  // the RTL's gates, 39 at the top, and 4 and 25 delay-line rows in each partition
-  localparam int GATES = 39 + 4 * 4 + 25 * 4;
+  // the RTL's gates, 39 at the top, and 4, 25 delay-line rows and the
+  // scorer's total gate in each partition
+  localparam int GATES = 39 + 4 * 4 + 25 * 4 + 4;
 
   wire [GATES-1:0] gate_enable;
   string gate_name [GATES];
@@ -67,6 +68,9 @@
     assign gate_enable[152 + r] = dut.u_fold3.u_fft.u_stage5.g_register.u_delay.g_ring.g_row[r].u_row_gate.enable;
   end
 
+  assign gate_enable[155 +: 4] = {dut.u_fold3.u_scorer.u_total_gate.enable, dut.u_fold2.u_scorer.u_total_gate.enable,
+                                  dut.u_fold1.u_scorer.u_total_gate.enable, dut.u_fold0.u_scorer.u_total_gate.enable};
+
   initial begin
     gate_name[0] = "u_reader.u_window_gate";
     gate_name[1] = "u_writer.u_write_gate";
@@ -95,5 +99,6 @@
       for (int r = 0; r < 3; r++) begin
         gate_name[55 + 25 * i + 22 + r] = $sformatf("u_fold%0d.u_fft.u_stage5.g_row[%0d].u_row_gate", i, r);
       end
+      gate_name[155 + i] = $sformatf("u_fold%0d.u_scorer.u_total_gate", i);
     end
   end

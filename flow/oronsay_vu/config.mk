@@ -88,8 +88,8 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export VU_SDC_FILE = $(ROOT_DIR)/constraints/oronsay_vu_func.sdc
-export VU_FOLD_LATENCY_SS_PS = 205
-export VU_FOLD_LATENCY_FF_PS = 138
+export VU_FOLD_LATENCY_SS_PS = 213
+export VU_FOLD_LATENCY_FF_PS = 144
 # power tolerance of the clock balance's delay pairs (clock_balance.tcl)
 export TOP_BALANCE_TOLERANCE_PS = 1.0
 # longest net of a trunk run between two repeaters

@@ -23,9 +23,9 @@ VIEWS_INPUTS = $(VIEWS_FOLD_ODB) $(VIEWS_FOLD_GDS) $(VIEWS_TOP_ODB) $(VIEWS_TOP_
 
 # the partition's stated clock-port latency (ps) and port budgets, from the
 # specification's Partition timing section; they change with its statement
-VIEWS_FOLD_LATENCY_SS ?= 205
-VIEWS_FOLD_LATENCY_TT ?= 161
-VIEWS_FOLD_LATENCY_FF ?= 138
+VIEWS_FOLD_LATENCY_SS ?= 213
+VIEWS_FOLD_LATENCY_TT ?= 167
+VIEWS_FOLD_LATENCY_FF ?= 144
 VIEWS_FOLD_LATENCY_TOLERANCE ?= 20
 VIEWS_FOLD_BUDGET_FUNC ?= 333.3
 VIEWS_FOLD_BUDGET_SHIFT ?= 4000

@@ -34,70 +34,17 @@ whose routed netlists `make signoff` at that commit rebuilt with equal MD5.
 The figures below come from these runs.
 
 Main has moved on since: it carries power changes toward release 1.2
-(doc/power.rst), which are not signed off. The partition with all of them
-(`vu_fold-r9`) is described in its run record; the top has not been
-rebuilt on it. A rebuild of `2f6e0a4` in a work tree from an empty
-`build/` on a new machine gave `vu_fold-r7`'s `6_eco.v` and
+(doc/power.rst), which are not signed off. The partition with all of them,
+`vu_fold-r11` (scorer total gate), draws 55.95 mW in sign-off's power
+check (release 1.1: 60.01 mW; logic 26.94 to 22.89 mW, 15.0 %), with
+setup +8.5 ps and hold +2.4 ps. The top `oronsay_vu-r10`, built on the
+partition before it (`vu_fold-r10`, 56.18 mW) with the delay balance by
+power, draws 332.45 mW, its own logic 14.97 mW against release 1.1's
+16.25 mW; it fails sign-off's clock slew by 1.2 ps at one leaf of the
+reader (runs/oronsay_vu-r10.rst). A rebuild of `2f6e0a4` in a work tree
+from an empty `build/` on a new machine gave `vu_fold-r7`'s `6_eco.v` and
 `oronsay_vu-r9`'s `4_cts.odb` with equal MD5, and sign-off's power of that
 partition 60.01 mW.
-
-- Release 1.1 is commit `2f6e0a4` (`runs/release-1.1.rst`), and `make
-  signoff` at that commit rebuilds it. Its run of `make signoff
-  SIGNOFF_FLAGS=--record` was made in a clean clone with an empty `HOME`
-  and a minimal environment at commit `56a79a0` (in two parts, see the open
-  items). The commits after it up to `2f6e0a4` change only the README, the
-  run records and the wording of one paragraph of the specification.
-  The run at `56a79a0`, 05:47 to 08:01 UTC on 24 December, gave `SIGNOFF
-  PASS vu_fold: 27 passed` and `SIGNOFF PASS oronsay_vu: 28 passed` (lock
-  not applicable in a clone without the locked limits beside it), every
-  own check passed, and the exit status was 0. Both routed netlists have
-  the MD5 of `vu_fold-r7`'s and `oronsay_vu-r9`'s, and the figures of
-  both sign-offs, flat timing, the clock figures, the layout figures and
-  the combined drop equal theirs.
-- The first part of that run, at `340109d`, rebuilt `vu_fold-r7` and the
-  top up to placement file for file, but its top clock tree differed from
-  `oronsay_vu-r9`'s and failed sign-off's clock slew (60.16 ps at TT on two
-  pins, limit 60): the balance ranked its delay masters by their handle
-  strings, which follow memory addresses and so the process environment.
-  They now have a fixed order, `oronsay_vu-r9`'s, and the clock-tree stage
-  gives `oronsay_vu-r9`'s database byte for byte under both environments.
-- `signoff run --release` on `vu_fold-r7` and `oronsay_vu-r9` in the working
-  tree, where the specification's locked limits are compared (`signoff
-  1.6d`, 24 December): `SIGNOFF PASS vu_fold: 29 passed` and `SIGNOFF PASS
-  oronsay_vu: 30 passed`.
-- `.ci/run` passed on a clean clone of `56a79a0` with an empty `HOME` (30
-  minutes).
-- Release 1.0 is commit `f53b854` (`runs/release-1.0.rst`). `make signoff
-  SIGNOFF_FLAGS=--record` from a clean clone of it signed off both levels, and
-  its own checks failed on flat timing and the clock figures, which
-  `oronsay_vu-r9` fixes.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `vu_fold-r7`, `oronsay_vu-r9` |
-| Throughput | 128 cycles a bin | 128 cycles a bin | bench `test=workload` in sign-off, `oronsay_vu-r9` |
-| Bench output latency | 200 cycles | 179 cycles | sign-off `bench` and `gatesim`, `oronsay_vu-r9` |
-| Partition setup and hold | 0 ps at every corner | setup +15.2 ps (func SS), hold +0.7 ps (FF) | sign-off, `vu_fold-r7` |
-| Top setup and hold | 0 ps at every corner | setup +29.3 ps (func SS), hold +5.2 ps (FF) | sign-off, `oronsay_vu-r9` |
-| Flat setup and hold, both modes | 0 ps | setup +15.2 ps (func SS), hold +2.2 ps (FF), shift +657.0 / +2.2 ps | `make flat-timing`, `vu_fold-r7` with `oronsay_vu-r9` |
-| Partition input budget, flat | by 333.3 ps after the mean, not before it | +28.3 ps to spare at SS, +1.2 ps at FF (worst over all input pins, `rst_n` included) | as above |
-| Clock skew over both levels | 100 ps | 56.7 / 46.8 / 49.6 ps at SS / TT / FF | `make clock-figures`, `vu_fold-r7` with `oronsay_vu-r9` |
-| Insertion delay | 600 ps | at most 534.5 ps (SS) | as above |
-| Partitions' mean arrivals | within 10 ps | 4.0 / 2.6 / 4.5 ps apart | as above |
-| Partition clock-port latency | stated 213 / 167 / 143 ps, within 20 ps | 215.4 to 215.8 / 168.4 to 168.8 / 144.6 to 145.0 ps in flat timing; 213.9 / 167.4 / 143.6 ps alone | as above; `make vu_fold-latency` |
-| E2 against its partition's mean | 0 within 20 ps | -10.8 to +19.0 ps (SS), -11.8 to +3.1 ps (TT), -11.7 to -3.2 ps (FF) | `make clock-figures` |
-| Clock slew at TT | 60 ps | partition 21.8 ps, top 50.4 ps | sign-off `clocks`, `vu_fold-r7`, `oronsay_vu-r9` |
-| Port registers from the mean | 41.7 ps | partition 25.8 ps, top 18.7 ps | as above |
-| Static IR drop | 1.0 % partition, 2.0 % top, 3.0 % combined | partition 0.84 % VDD, 0.84 % VSS; top 0.98 % VDD, 1.18 % VSS; combined at most 1.36 % VDD, 1.76 % VSS | sign-off `ir`; `make ir-combined` |
-| Hold buffers | 8 % / 10 % of cell area | partition 2.19 %, top 4.72 % | `make hold-account` |
-| SLVT cells | 28 % | partition 22.2 %, top 14.5 % of cells | `make layout-figures` |
-| Partition outline | 17,970 to 18,335 um2 | 18,152.9 um2 (118.368 x 153.360 um) | `vu_fold-r7` |
-| Top outline | 176,830 to 180,400 um2 | 178,618.3 um2 (531.792 x 335.880 um) | `oronsay_vu-r9` |
-| Partition size | about 30,000 cells | 61,068 cells at synthesis, TAPS = 2 | `vu_fold-r7` |
-
-The partition is about twice the planned size at the smallest resampler
-(two taps). The split 8 x 8 partial products of the FFT's complex
-multipliers and of the resampler account for most of it.
 
 ### RTL changes after the freeze
 
@@ -121,38 +68,41 @@ and 4 words became register rings with a clock gate per row (delay lines
 with the FFT gate's enable in theirs (clock-port latency, `vu_fold-r8`
 against `vu_fold-r9`), the ring pointer returns to one hot by itself
 (design review PR-3), and the spectrum register in front of the selector
-is clocked only for the winning fold (the top's capture registers, not yet
-measured on a routed top).
+is clocked only for the winning fold (captures at the selector 0.24 to
+0.08 mW, `oronsay_vu-r10`), and the scorer's total, exponent and score
+word take a clock gate of their own (56.18 to 55.95 mW, `vu_fold-r10`
+against `vu_fold-r11`).
 
 ### Open items
 
-- Release 1.2 has not been built. Power targets: the partition at most
-  56.0 mW, the block at most 332.0 mW. The best routed partition,
-  `vu_fold-r9`, measured 56.10 mW (logic 26.94 to 23.02 mW, 14.6 %) on a
-  die 2.1 % larger than release 1.1's, and missed hold by 9.0 ps at FF on
-  one register-file address pin (`runs/vu_fold-r9.rst`). The outline is
-  now frozen (commit `c19efba`) and that partition has not been rebuilt on
-  it. The top has not been rebuilt with the new partition, the selector
-  change or the flow's scan budgets, so the block's figure and the top's
-  own 1 mW are not measured; release 1.1's top draws 16.25 mW of its own
-  (doc/power.rst).
+- Release 1.2 has not been built. The partition's target (at most
+  56.0 mW) is met by `vu_fold-r11` (55.95 mW, the third routed
+  change after `vu_fold-r8` and `vu_fold-r9`), whose full sign-off and own checks have
+  not run. The block's target (at most 332.0 mW) is not yet shown: the only
+  top on the new RTL, `oronsay_vu-r10`, counts its partitions at
+  `vu_fold-r10`'s 56.18 mW and reads 332.45 mW; its own logic gives
+  1.28 mW of the 1 mW asked. A top on `vu_fold-r11`'s views, whose stated
+  latency is 8 ps later at SS, has not been built.
+- `oronsay_vu-r10` fails sign-off's clock slew at TT by 1.2 ps on
+  `clknet_leaf_9_u_reader/window_clk` (18 loads over 85 um). The leaf split
+  passes over nets that also feed a clock inverter, and this leaf feeds a
+  `CKINVDCx10`. The mouths' dense distribution leaves, which set release
+  1.1's worst slew (50.4 ps), read 48.3 ps there. The balance's pair order
+  no longer shapes the tree: the order and its reverse give the same
+  `4_cts.odb` (review row PR-14). The 8 ps of room under 60 ps at TT is not
+  shown yet.
+- `vu_fold-r11`'s port registers lie within 29.1 ps of its mean clock
+  arrival against sign-off's 30 ps (`vu_fold-r10`: 24.5 ps), and its
+  clock skew rose from 39.3 to 51.9 ps with the scorer's total gate.
+- E2 and the window inputs' early margin at FF have not been read on a
+  routed top with the new balance (review row PR-13).
 - The gate-edge test (`make gate-edges`, own check and on the RTL in CI)
   counts each gated group's clock edges in the workload against its rule
   (specification, Clock gating). It catches sign-off's surviving
   partition mutants 11 (FFT gate held open) and 97 and 100 (score gate held
   open after reset), rebuilt as RTL patches; the top's survivor 19 (east
   gate enable) is not caught, since all four partitions raise their
-  spectrum valid on the same edges. Its netlist part has not run yet: no
-  final netlist of the new RTL exists.
-- The top's clock slew at TT depends on the balance's pair order (60.16 ps
-  with the other order in release 1.1's first part, limit 60). At the
-  clock-tree stage both orders give the named leaf
-  (`g_fold[2].u_dist/win_data[227]`) the same tree: 30 sinks over
-  14.1 x 5.1 um on one BUFx16f SLVT, 26.6 ps with estimated wires. The rise
-  to 60 ps comes later, after routing and the top's ECO, and has not been
-  traced; the 8 ps of room under 60 ps that either order should leave is
-  not shown.
-
+  spectrum valid on the same edges. Its netlist part has not run yet.
 - Release 1.1 ran in two parts in one clean clone: every stage up to the
   top's placement was built from an empty `build/` at `340109d`, and kept
   by its content stamp at `56a79a0`, whose changes touch only the top's
@@ -167,11 +117,9 @@ measured on a routed top).
   latency (`runs/oronsay_vu-r9.rst`).
 - The earliest window bit changes 1.2 ps after its partition's mean at FF,
   against a budget of 0.
-- The top's flow SDC timed `scan_out` against a 4,000 ps external delay in
-  one 833.3 ps cycle, so the flow's own setup report after the clock tree
-  showed -3.5 ns on eight `scan_out` ports. Commit `98b4151` gives the flow
-  the 6,000 ps that mode shift gives the path; no top has been built with
-  it yet.
+- The top's flow SDC gives `scan_out` the 6,000 ps that mode shift gives
+  the path (commit `98b4151`); `oronsay_vu-r10` is the first top built
+  with it, and its flow report after the ECO shows setup +73.5 ps.
 
 ## Tools
 
