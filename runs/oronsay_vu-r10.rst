@@ -81,6 +81,11 @@ loads is a clock inverter (``CKINVDCx10``) that drives further sinks, and
 the split takes only nets that drive sinks alone. The mouths' dense
 distribution leaves, which set release 1.1's worst slew, read 48.3 ps.
 
+The routed top (``make oronsay_vu``'s picture, 1,000 px):
+
+.. image:: images/oronsay_vu_route_r10.png
+   :width: 600
+
 Not run on this layout: the other sign-off checks, the own checks (flat
 timing, clock figures with E2, layout figures, drop, views, scan shift,
 four-state, gate edges on the netlists).

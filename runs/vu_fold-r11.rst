@@ -69,5 +69,12 @@ registers lie within 29.1 ps of the mean clock arrival, against sign-off's
 39.3 to 51.9 ps; clock slew 49.9 ps at TT. The port figure has 0.9 ps of
 room left and is listed in the README.
 
+The routed partition, units coloured as in ``vu_fold-r7``'s picture
+(``make vu_fold-picture``): resampler green, FFT yellow with its register
+files, scorer cyan, spectrum buffer magenta.
+
+.. image:: images/vu_fold_route_r11.png
+   :width: 600
+
 Not run on this layout: the other sign-off checks, the own checks, and a
 top on its views.
