@@ -1,5 +1,5 @@
 vu_fold-r10: vu_fold-r9's design on the frozen outline
-=====================================================
+======================================================
 
 ``vu_fold-r9`` was built before the outline was frozen, on a die 2.1 %
 larger than release 1.1's, and missed hold at FF by 9.0 ps on one register
