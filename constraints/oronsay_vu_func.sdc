@@ -83,8 +83,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # resets
-# rst_n and ring_rst_n clear the first synchroniser stages without a clock.
-# The bound keeps the assertion within one core cycle of the port.
+# rst_n clears the core's reset synchroniser without a clock, and ring_rst_n
+# enters a plain two-stage synchroniser of ring_clk. The bound keeps the
+# assertion within one core cycle of the port.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 833.3
 # removal has no meaning for a reset that is released through its synchroniser
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

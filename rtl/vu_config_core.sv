@@ -12,6 +12,7 @@ module vu_config_core (
 
   logic request_sync;
   logic copy;
+  logic restart;
 
   vu_sync u_request_sync (
     .clk (clk),
@@ -22,6 +23,12 @@ module vu_config_core (
   // the shadow is stable from the request until the acknowledge returns low
   assign copy = request_sync & ~acknowledge;
 
+  // an update taken at the first edge after the reset was read back before
+  // it, so its clear bit is not applied
+  always_ff @(posedge clk) begin
+    restart <= ~reset_n;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       acknowledge <= 1'b0;
@@ -31,7 +38,7 @@ module vu_config_core (
       error_clear <= 1'b0;
     end else begin
       acknowledge <= request_sync;
-      error_clear <= copy & shadow[27];
+      error_clear <= copy & shadow[27] & ~restart;
       if (copy) begin
         cfg_enable <= shadow[26];
         cfg_last <= shadow[25:16];

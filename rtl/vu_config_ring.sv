@@ -21,6 +21,7 @@ module vu_config_ring (
   logic [10:0] length;
   logic [9:0]  last;
   logic [27:0] word;
+  logic        clear;
 
   vu_sync u_error_sync (
     .clk (ring_clk),
@@ -63,7 +64,10 @@ module vu_config_ring (
     end
   end
 
-  assign word = {shift[28:27], last, shift[15:0]};
+  // the clear bit takes effect only where this update reads the error back
+  // as set, so that an error raised after the synchroniser's sample stays
+  assign clear = shift[28] & error_sync;
+  assign word = {clear, shift[27], last, shift[15:0]};
 
   // an update is held while a transfer is under way, a later one replaces it
   always_ff @(posedge ring_clk) begin
@@ -83,9 +87,11 @@ module vu_config_ring (
     end
   end
 
+  // a held update clears nothing, because the update under way may clear
+  // the error before it is applied
   always_ff @(posedge ring_clk) begin
     if (busy & update) begin
-      pending <= word;
+      pending <= {1'b0, word[26:0]};
     end
   end
 

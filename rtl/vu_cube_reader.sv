@@ -25,7 +25,6 @@ module vu_cube_reader (
   logic [1:0]  bin_lead;
   logic [2:0]  bin_tail;
   logic [15:0] bin_walk;
-  logic [4:1]  next_start;
   logic [3:0]  base;
 
   logic        ready;
@@ -74,15 +73,13 @@ module vu_cube_reader (
     end
   end
 
-  // window r: slot information of bins r to r+4
+  // window r: slot information of bin r, whose tail counts the bins of its
+  // beam that follow it, up to four
   always_ff @(posedge clk) begin
     ahead <= bins_complete - window_bin;
     bin_lead <= slot_lead[window_bin[3:0]];
     bin_tail <= slot_tail[window_bin[3:0]];
     bin_walk <= slot_walk[window_bin[3:0]];
-    for (int j = 1; j <= 4; j++) begin
-      next_start[j] <= slot_lead[window_bin[3:0] + 4'(j)] == 2'd0;
-    end
     base <= window_bin[3:0] - 4'd3;
   end
 
@@ -91,10 +88,10 @@ module vu_cube_reader (
   assign lane_in_beam[1] = bin_lead[1];
   assign lane_in_beam[2] = bin_lead != 2'd0;
   assign lane_in_beam[3] = 1'b1;
-  assign lane_in_beam[4] = (bin_tail != 3'd0) & ~next_start[1];
-  assign lane_in_beam[5] = (bin_tail >= 3'd2) & ~next_start[1] & ~next_start[2];
-  assign lane_in_beam[6] = (bin_tail >= 3'd3) & ~next_start[1] & ~next_start[2] & ~next_start[3];
-  assign lane_in_beam[7] = (bin_tail == 3'd4) & ~next_start[1] & ~next_start[2] & ~next_start[3] & ~next_start[4];
+  assign lane_in_beam[4] = bin_tail != 3'd0;
+  assign lane_in_beam[5] = bin_tail >= 3'd2;
+  assign lane_in_beam[6] = bin_tail >= 3'd3;
+  assign lane_in_beam[7] = bin_tail == 3'd4;
 
   always_ff @(posedge clk) begin
     ready <= ahead > {2'd0, bin_tail};

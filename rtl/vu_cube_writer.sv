@@ -37,6 +37,9 @@ module vu_cube_writer (
   logic [4:0]  bins_ahead;
   logic [2:0]  tail;
   logic        write_clk;
+  logic        cut_load;
+  logic [3:0]  cut_slot;
+  logic [1:0]  cut_depth;
 
   logic chirp_zero;
   logic beam_full;
@@ -171,23 +174,51 @@ module vu_cube_writer (
 
   assign tail = (|bins_left[9:2]) ? 3'd4 : {1'b0, bins_left[1:0]};
 
+  // an early west_first shortens the tails of the cut beam's last four bins
+  // to what the beam received, one edge after the cut as for a chirp 127
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cut_load <= 1'b0;
+    end else begin
+      cut_load <= take & early & beam_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take & early) begin
+      cut_slot <= next_bin[3:0] - 4'd1;
+      cut_depth <= lead;
+    end
+  end
+
   for (genvar s = 0; s < 16; s++) begin : g_slot
     logic        slot_clk;
+    logic        slot_info;
+    logic [3:0]  cut_offset;
+    logic        slot_cut;
     logic [1:0]  slot_lead_q;
     logic [2:0]  slot_tail_q;
     logic [15:0] slot_walk_q;
 
+    assign slot_info = info_load & (bin_slot == 4'(s));
+    assign cut_offset = cut_slot - 4'(s);
+    assign slot_cut = cut_load & (cut_offset[3:2] == 2'd0) & (cut_offset[1:0] <= cut_depth);
+
     vu_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      ((info_load & (bin_slot == 4'(s))) | ~reset_n),
+      .enable      (slot_info | slot_cut | ~reset_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_lead_q <= lead;
-      slot_tail_q <= tail;
-      slot_walk_q <= beam_walk;
+      if (slot_info | ~reset_n) begin
+        slot_lead_q <= lead;
+        slot_tail_q <= tail;
+        slot_walk_q <= beam_walk;
+      end else begin
+        slot_tail_q <= {1'b0, cut_offset[1:0]};
+      end
     end
 
     assign slot_lead[s] = slot_lead_q;

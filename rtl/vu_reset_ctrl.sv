@@ -12,6 +12,7 @@ module vu_reset_ctrl (
 
   logic       core_sync_n;
   logic [2:0] core_pipe;
+  logic       ring_sync_n;
 
   // core reset
   vu_reset_sync u_core_sync (
@@ -37,12 +38,14 @@ module vu_reset_ctrl (
   // ports close one edge after the synchroniser, ahead of the pipeline
   assign port_enable = core_sync_n & core_pipe[2];
 
-  // ring reset
-  vu_reset_sync u_ring_sync (
-    .clk         (ring_clk),
-    .rst_n_async (ring_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n_sync  (ring_reset_n)
+  // ring reset, asserted and released at ring_clk edges, because the request
+  // and the shadow must see it at the same edge as an update
+  vu_sync u_ring_sync (
+    .clk (ring_clk),
+    .d   (ring_rst_n),
+    .q   (ring_sync_n)
   );
+
+  assign ring_reset_n = scan_mode ? ring_rst_n : ring_sync_n;
 
 endmodule

@@ -31,6 +31,7 @@ proc leaf_split {span_um} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
     set sinks {}
+    set inner {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
@@ -41,12 +42,17 @@ proc leaf_split {span_um} {
         } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
           # a dummy load of the tree builder stays with the first share
         } else {
-          set inner 1
+          lappend inner $iterm
         }
       }
     }
-    # only leaves: a net that also feeds the tree further down is left alone
-    if {[info exists inner]} { unset inner; continue }
+    # A net that feeds the tree further down is left alone, unless it feeds
+    # one branch beside at least eight sinks: the branch's input is then
+    # shared out as a sink. One reader leaf of 18 loads over 85 um fed a
+    # CKINVDCx10 and set the top's worst clock slew at TT (oronsay_vu-r10,
+    # 61.2 ps against 60).
+    if {[llength $inner] > 1 || ([llength $inner] == 1 && [llength $sinks] < 8)} continue
+    set sinks [concat $sinks $inner]
     if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength $sinks] < 2} continue
     set x0 ""; set x1 ""; set y0 ""; set y1 ""
     foreach iterm $sinks {
