@@ -230,9 +230,14 @@ to 0.92 % on ``VSS`` at the four partitions).
 Resets
 ------
 
-Both resets are asserted asynchronously and released through two-flop
-synchronisers inside the block, so the SoC may drive them from any clock.
-``scan_mode`` bypasses both synchronisers.
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchroniser in ``clk``. ``ring_rst_n`` passes through a two-flop
+synchroniser in ``ring_clk`` and is asserted and released at ``ring_clk``
+edges, so it acts only while ``ring_clk`` runs. The SoC may drive either
+reset from any clock, and ``scan_mode`` bypasses both synchronisers. At
+power-up the SoC must apply both resets, each for at least its minimum
+length with its clock running, because the ring's registers reset only at
+``ring_clk`` edges and the shadow register has no reset.
 
 .. list-table::
    :header-rows: 1
@@ -241,22 +246,25 @@ synchronisers inside the block, so the SoC may drive them from any clock.
      - Minimum length
      - Outcome
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles and at least three ``ring_clk`` periods, with
+       ``ring_clk`` running
      - The input, the ring slots, the windows, the partitions and the east
        port return to idle, the running bin count and the chirp counter
        restart, and the framing error clears. The configuration registers
        return to enable 0, L = 1,024 and walk 0 until the next update. An
-       update whose request is high when the reset ends is applied then.
-       ``west_ready`` is low and ``east_valid`` is 0 while the reset is in
-       effect.
+       update whose request is high when the reset ends is applied then,
+       without its clear bit. ``west_ready`` is low and ``east_valid`` is
+       0 while the reset is in effect.
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
+     - 4 ``ring_clk`` cycles, with ``ring_clk`` running
      - The shift register, the request, the pending update and the
        acknowledge synchroniser return to idle. The shadow register and
        the core's configuration keep their values, and an update whose
-       request was raised before the reset is still applied by the core.
-       ``ring_shift`` and ``ring_update`` are ignored while the reset is in
-       effect.
+       request was raised before the ring's registers enter reset is still
+       applied by the core, unless the core reset is in effect too when the
+       ring reset clears the request, which drops the update.
+       ``ring_shift`` and ``ring_update`` are ignored while the ring's
+       registers are in reset.
 
 Both resets together return both sides to idle, with the configuration at
 its reset values. A west sample taken at the first ``clk`` edge after
@@ -279,8 +287,9 @@ first, and the word read back leaves with bit 28 first.
      - Read back
    * - 28
      - framing error
-     - 1 clears the sticky error
-     - the sticky error, captured at the last update
+     - 1 clears the sticky error if this update reads it back as 1
+     - the sticky error as synchronised into ``ring_clk``, captured at
+       the last update
    * - 27
      - enable
      - beams are processed when 1
@@ -297,14 +306,16 @@ first, and the word read back leaves with bit 28 first.
 A ``ring_clk`` edge with ``ring_update`` at 1 and ``ring_shift`` at 0 is an
 update, and an update while shifting is ignored. The update copies the word
 into a shadow register and raises a request, which a two-flop synchroniser
-brings into ``clk``. The core copies the shadow into its configuration
-registers on the rising edge of the synchronised request, applies the clear
-bit one cycle later (a framing error in that cycle wins over the clear) and
-answers with an acknowledge through a second synchroniser. An update that
-arrives while the request or the synchronised acknowledge is high is held
-in a pending register, a later one replacing it, and applied once both are
-low. Updates must be at least six ``ring_clk`` periods apart to be applied
-one by one.
+brings into ``clk``. With no transfer under way the core copies the shadow
+into its configuration registers at the third or fourth ``clk`` edge after
+the update, and answers with an acknowledge through a second synchroniser.
+An update's clear bit removes the framing error only where that update
+reads the error back as 1, so an error that the read-back does not show
+stays set for the next update (specification, section Configuration
+ring). An update that arrives while the request or the synchronised
+acknowledge is high is held in a pending register, a later one replacing
+it, and applied once both are low. Updates must be at least six
+``ring_clk`` periods apart to be applied one by one.
 
 A beam takes the configuration that the core registers hold at its first
 sample, so an update must have reached the core before the first sample of

@@ -77,7 +77,7 @@ Top-level ports
      - 1
      - async
      - south
-     - configuration reset, asserted low, asynchronous assertion
+     - configuration reset, asserted low, taken at ``ring_clk`` edges
    * - ``ring_in``
      - in
      - 1
@@ -129,10 +129,12 @@ A sample is taken at a rising edge of ``clk`` where ``west_valid`` and
 and ``west_data`` and ``west_first`` are ignored while it is 0. The block
 expects the samples of one range bin as 128 consecutive samples in chirp
 order, and the range bins of a beam in order. ``west_ready`` may be low
-for any number of cycles. It is low from the first edge after ``rst_n``
-falls until one edge after the reset pipeline releases, and while the cube
-ring has no free slot. A sample taken at the first edge after ``rst_n``
-falls is lost in the reset.
+for any number of cycles. It falls at the first edge after ``rst_n``
+falls, and it is low while the cube ring has no free slot for the next bin
+of an enabled beam. After the reset it rises at edge 6, counting as edge 1
+the first edge at which ``rst_n`` is sampled high, so the first sample can
+be taken at edge 7. A sample taken at the first edge after ``rst_n`` falls
+is lost in the reset.
 At full input rate (``west_valid`` always 1) ``west_ready`` stays high once
 the first windows are read, because a bin is read every 128 cycles.
 
@@ -175,8 +177,9 @@ and does not apply.
    * - 28
      - ``framing_error``
      - 0
-     - 1 clears the sticky framing error
-     - the sticky framing error, captured at the last update
+     - 1 clears the sticky framing error if this update reads it back as 1
+     - the sticky framing error as synchronised into ``ring_clk``, captured
+       at the last update
    * - 27
      - ``enable``
      - 0
@@ -209,27 +212,46 @@ Ordering and collisions
    * - Two updates less than six ``ring_clk`` periods apart
      - The second one waits in the pending register and is applied after
        the first completes. A third one before that replaces the pending
-       one, so only the last is applied.
+       one, so only the last is applied. A waiting update clears nothing.
+       An error that it reads back stays set, unless the first update
+       clears it, and is read back again by the next update.
    * - An update while ``rst_n`` is asserted
      - The request stays high and the core applies the update when the
-       reset ends.
+       reset ends, without its clear bit.
    * - ``ring_rst_n`` after an update's request was raised
-     - The core still applies the update. The shadow register keeps its
-       value.
+     - The core still applies the update, unless the core reset is in
+       effect too when the ring reset clears the request, which drops the
+       update. The shadow register keeps its value.
+   * - ``ring_rst_n`` falling just before an update's ``ring_clk`` edge
+     - An update at the first or second ``ring_clk`` edge after the fall
+       is taken whole and is applied as in the row above. Updates at
+       later edges are ignored while the ring's registers are in reset
+       (specification, section Resets).
    * - ``rst_n`` after the core applied an update but before the ring side
        saw the acknowledge
-     - The core applies the same update again when the reset ends.
-   * - An update and the first sample of a beam in the same cycle
-     - The order is free: the beam takes either the old or the new
-       configuration, depending on where the request is in the
-       synchroniser. Apply updates at least 12 ``ring_clk`` periods before
-       the beam whose configuration they set.
+     - The core applies the same update again when the reset ends,
+       without its clear bit, because the reset has cleared the error
+       that the update read back.
+   * - An update and the first sample of a beam
+     - With no transfer under way the update reaches the core registers at
+       the third or fourth ``clk`` edge after its ``ring_clk`` edge, and a
+       beam whose first sample is taken at that edge or later takes it. An
+       earlier beam may take either configuration. Apply updates at least
+       12 ``ring_clk`` periods before the beam whose configuration they
+       set, which leaves room for an update that waits behind another.
    * - A framing error and an update's capture of bit 28
-     - An error set within three ``ring_clk`` periods of the update may
-       appear at the next update instead. It is never lost, because the
-       error is sticky.
-   * - An update with the clear bit and a framing error in the same cycle
-     - The error stays set.
+     - The update reads back the error as it stood about two ``ring_clk``
+       periods earlier. An error that is set after that, while the
+       read-back shows 0, is not cleared by the update's clear bit. It
+       stays set and is read back by the next update.
+   * - The clear of an update and a framing error in the same ``clk``
+       cycle
+     - The error stays set and is read back by the next update.
+   * - A further framing error while the error is set, between an
+       update's capture of bit 28 and its clear
+     - The further error adds nothing to the set error. An update that
+       read back 1 clears the error, and the next update reads back 0.
+       This is a limit of the single sticky bit.
    * - A cube bank write and a window read at one address
      - Always in different halves. The read returns the half's contents
        from before the write.
@@ -278,7 +300,8 @@ a register. Budgets are in the specification's Partition timing section.
      - in
      - 7
      - west
-     - chirp 0 to 127, counts in every slot
+     - chirp 0 to 127, 0 from the reset until chirp 0 of the first slot,
+       then one more every cycle, in empty slots too
    * - ``win_walk``
      - in
      - 16

@@ -139,33 +139,45 @@ disabled beams. The bins of a beam whose enable is 0 are accepted and
 discarded. They take no ring slot, no running bin number and no window, but
 they count towards the beam's length, so early and missing ``west_first``
 are detected in disabled beams too. The framing error is
-sticky. It is cleared by the core reset or by a configuration update whose
-clear bit is 1, and it is read back through the ring.
+sticky and is read back through the ring. It is cleared by the core reset,
+or by a configuration update whose clear bit is 1 and which reads the
+error back as 1 (section Configuration ring).
 
 Cube writer and window reader
 -----------------------------
 
 The writer accepts one sample a cycle behind a two-entry skid buffer.
-``west_ready`` is low while the ring has no free slot for the next bin and
-while the core reset is in effect (from the first edge after ``rst_n``
-falls until one edge after the reset pipeline releases). A sample taken at edge t is written into its
-bank at edge t + 2. A bin is complete when its chirp 127 is written. Bin b
-may be written once window b-13 has been read in full, so the writer runs
-up to eight bins ahead of the reader.
+``west_ready`` is low while the ring has no free slot for the next bin of
+an enabled beam, and while the core reset is in effect (section Resets). A
+sample taken at edge t is written into its bank at edge t + 2. A bin is
+complete when its chirp 127 is written. Bin b may be written once window
+b-13 has been read in full, so the writer runs up to eight bins ahead of
+the reader.
 
 Window r is the window of bin r. Its lanes hold bins r-3 to r+4 (lane p
 holds bin r-3+p). A lane is in the beam when its bin belongs to the same
-beam as bin r. Lanes outside the beam are forced to zero. At each slot
-boundary the reader starts window r, where r is the oldest bin not yet
-read, when every in-beam bin of that window is complete. Otherwise the
-slot is empty. A bin counts as complete for a slot when its chirp 127 was
-written at least 4 edges before E0 of chirp 0 of that slot, which is when
-it was taken at the west port at least 6 edges before. The highest bin that
-window r needs is r + min(4, L - 1 - k), where k is the position of bin r
-in its beam (0 to L-1), with the configured length L even when an early
-``west_first`` cuts the beam short. The bins after the cut belong to the
-next beam and are masked when they arrive, so the last windows of a cut
-beam wait until up to four enabled bins of later beams have arrived.
+beam as bin r. Lanes outside the beam are forced to zero.
+
+At each slot boundary the reader starts window r, where r is the oldest
+bin not yet read, when every in-beam bin of that window is complete.
+Otherwise the slot is empty. The highest bin that window r needs is
+r + min(4, K - 1 - k), where k is the position of bin r in its beam and K
+is the number of bins that the beam received. K is L, or fewer when an
+early ``west_first`` cut the beam short. A bin counts as complete for a
+slot when its chirp 127 was written at least 4 edges before E0 of chirp 0
+of that slot, which is when it was taken at the west port at least 6 edges
+before. A cut counts for a slot by the same rule, when the next beam's
+first sample was taken at the west port at least 6 edges before E0 of
+chirp 0 of that slot. The lanes after a cut are masked by the cut itself,
+so every bin of a cut beam is read once the cut counts, even when no
+enabled bin follows it.
+
+For each ring slot the writer keeps two counts for its bin, the bins of the
+same beam before it (up to three) and after it (up to four, its tail),
+which give the reader its lane mask and the highest bin that the window
+needs. The tail is set from L when the bin starts. A cut rewrites
+the tails of the cut beam's last slots, up to four, one edge after the
+writer takes the next beam's first sample.
 
 Only the banks that hold in-beam lanes are read. Lanes outside the beam
 are forced to zero, ``win_data`` is zero in empty slots, and ``win_walk``
@@ -862,8 +874,9 @@ The ring is a 29-bit shift register clocked by ``ring_clk``. While
      - Read back
    * - 28
      - framing error
-     - 1 clears the sticky error
-     - the sticky error, captured at the last update
+     - 1 clears the sticky error if this update reads it back as 1
+     - the sticky error as synchronised into ``ring_clk``, captured at
+       the last update
    * - 27
      - enable
      - beams are processed when 1
@@ -878,25 +891,46 @@ The ring is a 29-bit shift register clocked by ``ring_clk``. While
      - as written
 
 Every ``ring_clk`` edge with ``ring_update`` at 1 and ``ring_shift`` at 0
-is one update, and an update while shifting is ignored. An update copies
-bits 28:0 into a shadow register, with the length clamped to 8 to 1,024,
-and raises a request, which a
-two-flop synchroniser brings into ``clk``. On the rising edge of the
-synchronised request the core copies the shadow into its configuration
-registers, applies the clear bit one cycle later (a framing error in that
-cycle wins over the clear), and raises an acknowledge, which a
-two-flop synchroniser brings back into ``ring_clk``. The ring side lowers
-the request when it sees the acknowledge, and the core lowers the
-acknowledge when it sees the request low. At the same update edge bit 28
-of the shift register is loaded with the synchronised framing error. Bits
-26:16 read back the length as it was written, before clamping.
+is one update, and an update while shifting is ignored. At the update edge
+bit 28 of the shift register is loaded with the framing error as a
+two-flop synchroniser delivers it into ``ring_clk``, that is, the error as
+it stood about two ``ring_clk`` periods before the update. Bits 26:16 read
+back the length as it was written, before clamping. The update copies the
+word into a shadow register, with the length clamped to 8 to 1,024 and
+the clear bit kept only where that same read-back is 1, and raises a
+request, which a two-flop synchroniser brings into ``clk``.
+
+Once the synchronised request has risen, the core copies the shadow into
+its configuration registers at the next ``clk`` edge and raises an
+acknowledge, which a two-flop synchroniser brings back into ``ring_clk``.
+With no transfer under way the copy is made at the third ``clk`` edge
+after the update's ``ring_clk`` edge, or at the fourth when the first
+stage of the synchroniser resolves late. The ring side lowers the request
+when it sees the acknowledge, and the core lowers the acknowledge when it
+sees the request low. A new beam uses the configuration that the core
+registers hold at its first sample, so a beam whose first sample is taken
+at the west port at the edge of the copy or later takes the update.
+
+The core applies the clear one cycle after the copy, and a framing error
+raised in that cycle wins over the clear. An error raised after the
+synchroniser's sample is not cleared by the update, so it stays set and
+is read back by the next update. The error is a single sticky bit, and a
+framing error found while it is already set adds nothing to it. An update
+that reads back 1 therefore removes the error even if a further framing
+error was found between its sample and its clear. The core ignores the
+clear bit of an update that it takes at the first edge after the core
+reset. That update is the repeat of one read back before the reset or one
+raised during the reset, and the reset has cleared what its read-back
+showed.
 
 The shadow register never changes while the request or the synchronised
 acknowledge is high. An update that arrives then is held: its data is
 kept in a pending register (a later one replaces it), and it is applied
-once both are low. Updates must be at least six ``ring_clk`` periods
-apart to be applied one by one. A new beam uses the configuration that
-the core registers hold at its first sample.
+once both are low. A held update clears nothing, because the update under
+way may clear the error before the held one is applied. An error that a
+held update reads back stays set, unless the update under way clears it,
+and is read back again by the next update. Updates must be at least six
+``ring_clk`` periods apart to be applied one by one.
 
 Clock gating
 ------------
@@ -928,7 +962,9 @@ open in mode ``func`` once the reset has ended.
    * - ``u_writer.g_slot[s].u_slot_gate``, s = 0 to 15
      - lead, tail and walk of ring slot s
      - the edge after an enabled bin of slot s takes its chirp 0, which is
-       the edge of the bank write of that chirp
+       the edge of the bank write of that chirp, and the edge after the
+       writer takes a ``west_first`` that cuts an enabled beam short, for
+       each of the last min(4, K) slots of that beam (K bins received)
    * - ``g_fold[i].u_dist.u_dist_gate``
      - distribution register (E2) data and walk
      - every edge that loads a word of a window, and the edge after the
@@ -1020,14 +1056,25 @@ logic keeps the shared second stage ahead of its third. ``west_ready`` and
 ``east_valid`` are gated by a register beside each port that copies the
 synchroniser's output, so they fall at the first edge after ``rst_n``
 falls, ahead of the pipeline. A sample taken at that edge is lost in the
-reset. The west port opens at edge 6, one edge after the logic. ``ring_rst_n`` is synchronised the same way into
-``ring_clk``, with no pipeline, so the ring's registers are reset from the
-first ``ring_clk`` edge after ``ring_rst_n`` falls until the second edge
-after it rises. Core flip-flops use the synchronised reset
-synchronously. Every clock gate is held open while the reset is in effect,
-so that every register receives clock edges during reset. Memories are not
-cleared, and no reader uses a bank half or buffer half that has not been
-written since the reset.
+reset. ``west_ready`` rises at edge 6, so the first sample can be taken at
+edge 7. Core flip-flops use the synchronised reset synchronously. Every
+clock gate is held open while the reset is in effect, so that every
+register receives clock edges during reset. Memories are not cleared, and
+no reader uses a bank half or buffer half that has not been written since
+the reset.
+
+``ring_rst_n`` passes through a two-flop synchroniser in ``ring_clk``
+whose flops have no clear, so the ring's reset is asserted and released
+at ``ring_clk`` edges. The request, the pending register and the 28 shadow
+flops must see the reset at the same edge as an update, because a reset
+that falls inside that edge could raise the request over a shadow that
+keeps part of the old word. The ring's registers are reset from the third
+``ring_clk`` edge after ``ring_rst_n`` falls up to and including the
+second edge after it rises, and the third edge after the rise is the
+first that takes ``ring_shift`` or ``ring_update``. Each of these edges
+comes one edge later when ``ring_rst_n`` changes so close to an edge that
+the first stage resolves late. An update taken at the first or second
+edge after the fall is taken whole, and the core applies it.
 
 .. list-table::
    :header-rows: 1
@@ -1036,33 +1083,46 @@ written since the reset.
      - Minimum length
      - Outcome
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles and at least three ``ring_clk`` periods, with
+       ``ring_clk`` running
      - Input, ring slots, windows, partitions and the east port return to
        idle, the running bin count and the chirp counter restart, and the
        framing error clears. The configuration registers return to reset
        values (enable 0, L = 1,024, walk 0) until the next update. An update
-       whose request is high when the reset ends is applied then.
-       ``west_ready`` is low and ``east_valid`` is 0 while the reset is in
-       effect.
+       whose request is high when the reset ends is applied then, without
+       its clear bit. ``west_ready`` is low and ``east_valid`` is 0 while
+       the reset is in effect.
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
+     - 4 ``ring_clk`` cycles, with ``ring_clk`` running
      - The shift register, request, pending update and acknowledge
        synchroniser return to idle. The shadow register and the core's
        configuration keep their values. An update whose request was raised
-       before the reset is still applied by the core. ``ring_shift`` and
-       ``ring_update`` are ignored while the reset is in effect.
+       before the ring's registers enter reset is still applied by the
+       core, unless the core reset is in effect too when the ring reset
+       clears the request, which drops the update. ``ring_shift`` and
+       ``ring_update`` are ignored while the ring's registers are in reset.
 
-Both resets together return both sides to idle, with the configuration at
-reset values.
+The three ``ring_clk`` periods of ``rst_n`` let the framing error's
+synchroniser into ``ring_clk`` deliver the cleared error before any update
+after the reset reads it back. Both resets together return both sides to
+idle, with the configuration at reset values.
+
+At power-up both resets must be applied, each for at least its minimum
+length with its clock running. The ring's registers reset only at
+``ring_clk`` edges and the shadow register has no reset, so a ring reset
+without ``ring_clk`` can leave a request and a shadow word from power-up,
+which the core then applies as a random configuration, possibly with
+enable 1.
 
 Scan
 ----
 
 Every flip-flop is on a scan chain except the first stage of each data
-synchroniser and both stages of the two reset synchronisers, whose
-asynchronous clear has no scan flop in the kit. ``scan_mode`` bypasses the
-reset synchronisers, so those flops hold no state that a test needs, and it
-holds ``scan_out`` low when it is 0. A partition has eight chains. The top's RTL connects
+synchroniser, the ring's reset synchroniser among them, and both stages of
+the core's reset synchroniser, whose asynchronous clear has no scan flop in
+the kit. ``scan_mode`` bypasses both reset synchronisers, so those flops
+hold no state that a test needs, and it holds ``scan_out`` low when it is
+0. A partition has eight chains. The top's RTL connects
 chain k through the partitions, west to east (``scan_in[k]`` to
 ``u_fold0``, each partition's ``scan_out[k]`` to the next one's
 ``scan_in[k]``), so every partition pin keeps its RTL function, and the

@@ -33,6 +33,35 @@ every own check passes, on the layouts `vu_fold-r7` and `oronsay_vu-r9`,
 whose routed netlists `make signoff` at that commit rebuilt with equal MD5.
 The figures below come from these runs.
 
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput | 128 cycles a bin | 128 cycles a bin | sign-off `bench` (`test=workload`), `oronsay_vu-r9` |
+| Output latency, last window read to first east word | 200 cycles | 179 cycles | sign-off `bench` and `gatesim`, `oronsay_vu-r9` |
+| Window path, bank read to resampler input | 4 cycles, equal in every partition | 4 cycles in every partition, on the netlists | `make window-probe`, `vu_fold-r7` with `oronsay_vu-r9` |
+| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `function-r2`, and passed in release 1.1 |
+| Partition setup and hold | 0 ps at every corner | setup +15.2 ps (func SS), hold +0.7 ps (FF) | sign-off, `vu_fold-r7` |
+| Top setup and hold | 0 ps at every corner | setup +29.3 ps (func SS), hold +5.2 ps (FF) | sign-off, `oronsay_vu-r9` |
+| Flat setup and hold, both modes | 0 ps | setup +15.2 ps (func SS), hold +2.2 ps (FF), shift +657.0 / +2.2 ps | `make flat-timing`, `vu_fold-r7` with `oronsay_vu-r9` |
+| Partition input budget, flat | by 333.3 ps after the mean, not before it | +28.3 ps to spare at SS, +1.2 ps at FF (worst over all input pins, `rst_n` included) | `make flat-timing`, `vu_fold-r7` with `oronsay_vu-r9` |
+| Clock skew over both levels | 100 ps | 56.7 / 46.8 / 49.6 ps at SS / TT / FF | `make clock-figures`, `vu_fold-r7` with `oronsay_vu-r9` |
+| Insertion delay | 600 ps | at most 534.5 ps (SS) | `make clock-figures`, `vu_fold-r7` with `oronsay_vu-r9` |
+| Partitions' mean arrivals | within 10 ps | 4.0 / 2.6 / 4.5 ps apart | `make clock-figures`, `vu_fold-r7` with `oronsay_vu-r9` |
+| Partition clock-port latency | stated 213 / 167 / 143 ps, met within 20 ps | 213.9 / 167.4 / 143.6 ps alone, within 3 ps of the statement in flat timing | `make vu_fold-latency`, `vu_fold-r7`, and `make clock-figures` with `oronsay_vu-r9` |
+| E2 against its partition's mean | 0 within 20 ps | -10.8 to +19.0 ps (SS), -11.8 to +3.1 ps (TT), -11.7 to -3.2 ps (FF) | `make clock-figures`, `vu_fold-r7` with `oronsay_vu-r9` |
+| Clock slew at TT | 60 ps | partition 21.8 ps, top 50.4 ps | sign-off `clocks`, `vu_fold-r7` and `oronsay_vu-r9` |
+| Port registers from the mean | 41.7 ps | partition 25.8 ps, top 18.7 ps | sign-off `clocks`, `vu_fold-r7` and `oronsay_vu-r9` |
+| Hold buffers | 8 % of cell area in the partition, 10 % at the top | partition 2.19 %, top 4.72 % | `make hold-account`, `vu_fold-r7` with `oronsay_vu-r9` |
+| SLVT cells | 28 % of cells | partition 22.2 %, top 14.5 % | `make layout-figures`, `vu_fold-r7` with `oronsay_vu-r9` |
+| Static IR drop | 3.0 % a rail, split as 1.0 % in a partition and 2.0 % at the top | partition 0.84 % on each rail, top 0.98 % on VDD and 1.18 % on VSS, combined at most 1.36 % on VDD and 1.76 % on VSS, at TT with 0.70 V at 16 um bumps of each rail on a 34.56 um lattice (25.92 um over the banks), the bump map that the integration notes require of the SoC, since the requirements give none | sign-off `ir`, `vu_fold-r7` and `oronsay_vu-r9`, and `make ir-combined` on both |
+| Partition outline | 17,970 to 18,335 um2 | 18,152.9 um2 (118.368 x 153.360 um) | sign-off, `vu_fold-r7` |
+| Top outline | 176,830 to 180,400 um2 | 178,618 um2 (531.792 x 335.880 um) | sign-off, `oronsay_vu-r9` |
+| Partition size | about 30,000 cells (estimate) | 61,068 cells at synthesis, TAPS = 2 | sign-off, `vu_fold-r7` |
+| Top's own size | about 12,000 cells (estimate) | 10,448 cells at synthesis | sign-off, `oronsay_vu-r9` |
+
+The partition is about twice its estimate at the smallest resampler (two
+taps), because its complex multipliers and resampler are built from
+registered 8 x 8 partial products (specification, section Size).
+
 Main has moved on since: it carries power changes toward release 1.2
 (doc/power.rst), which are not signed off. The partition with all of them,
 `vu_fold-r11` (scorer total gate), draws 55.95 mW in sign-off's power
