@@ -46,9 +46,9 @@
       "+test=weak",
       "+test=migrate",
       "+test=long_beams",
-      "+test=framing",
-      "+test=resets +seed=1 +verilator+rand+reset+2",
-      "+test=resets +seed=2 +verilator+rand+reset+2",
+      "+test=framing +then=cut",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +then=ring_reset_edge",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +then=clear_race",
       "+test=fullscale",
       "+test=zeros +then=ties",
       "+test=fullscale +bypass"

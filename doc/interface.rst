@@ -224,9 +224,11 @@ Ordering and collisions
        update. The shadow register keeps its value.
    * - ``ring_rst_n`` falling just before an update's ``ring_clk`` edge
      - An update at the first or second ``ring_clk`` edge after the fall
-       is taken whole and is applied as in the row above. Updates at
-       later edges are ignored while the ring's registers are in reset
-       (specification, section Resets).
+       is taken whole and is applied as in the row above, its clear bit
+       too. Its read-back is lost when the shift register enters reset, so
+       an error that it clears is not reported. Updates at later edges are
+       ignored while the ring's registers are in reset (specification,
+       section Resets).
    * - ``rst_n`` after the core applied an update but before the ring side
        saw the acknowledge
      - The core applies the same update again when the reset ends,

@@ -103,6 +103,7 @@ module gate_edges_tb;
   string case_dir = "tests/cases/workload";
 
   int edge_number = 0;
+  int beam_count = 0;
   int release_edge = 0;
   int last_counted = MAX_EDGES;
   int accepted = 0;
@@ -118,6 +119,8 @@ module gate_edges_tb;
   bit [PARTITIONS-1:0] spec_at [MAX_EDGES];
   bit [7:0] write_at [MAX_EDGES];
   bit [7:0] slot_write_at [MAX_EDGES][2];
+  bit accept_at [MAX_EDGES];
+  bit flag_at [MAX_EDGES];
   bit east_at [MAX_EDGES];
   int east_fold_at [MAX_EDGES];
 
@@ -161,6 +164,8 @@ module gate_edges_tb;
       for (int fold = 0; fold < PARTITIONS; fold++) begin
         first_at[next][fold] = fold_valid[fold] === 1'b1 && fold_chirp[fold] === 7'd0;
       end
+      accept_at[next] = west_valid === 1'b1 && west_ready === 1'b1;
+      flag_at[next] = west_first === 1'b1;
       write_at[next] = bank_write;
       for (int bank = 0; bank < 8; bank++) begin
         if (bank_write[bank] === 1'b1 && bank_address[bank] === 7'd0) begin
@@ -203,6 +208,55 @@ module gate_edges_tb;
   bit [PARTITIONS-1:0] score_open [MAX_EDGES];
   bit [PARTITIONS-1:0] spectrum_open [MAX_EDGES];
   bit [PARTITIONS-1:0] total_open [MAX_EDGES];
+  bit [15:0] slot_cut_at [MAX_EDGES];
+
+  // An early west_first that cuts an enabled beam short rewrites the tails
+  // of the beam's last four slots (fewer if it has fewer bins), at the edge
+  // after the writer takes that sample. The writer takes it one edge after
+  // the port, because no bin of this stimulus waits for a ring slot.
+  task automatic mark_cuts();
+    int chirp;
+    int beams;
+    int length;
+    int received;
+    int runs;
+    bit open;
+    bit enabled;
+    bit start;
+    chirp = 0;
+    beams = 0;
+    length = 0;
+    received = 0;
+    runs = 0;
+    open = 1'b0;
+    enabled = 1'b0;
+    for (int t = 0; t < MAX_EDGES; t++) begin
+      if (accept_at[t] && top_reset_n[t]) begin
+        start = 1'b0;
+        if (chirp == 0) begin
+          if (flag_at[t] && open && received < length && enabled && t + 2 < MAX_EDGES) begin
+            for (int back = 1; back <= 4 && back <= received; back++) begin
+              slot_cut_at[t + 2][(runs - back) % 16] = 1'b1;
+            end
+          end
+          start = flag_at[t] || (open && received == length);
+          if (start) begin
+            length = beams < beam_count ? int'(beam_memory[beams][26:16]) : 1024;
+            length = length < 8 ? 8 : (length > 1024 ? 1024 : length);
+            enabled = beams < beam_count && beam_memory[beams][27];
+            open = 1'b1;
+            received = 0;
+            beams++;
+          end
+          if (open) begin
+            received++;
+            runs += enabled;
+          end
+        end
+        chirp = (chirp + 1) % 128;
+      end
+    end
+  endtask
 
   task automatic mark_windows();
     for (int t = 0; t < MAX_EDGES; t++) begin
@@ -269,7 +323,7 @@ module gate_edges_tb;
         end
         5: open = top_reset[t] || valid_at[t + 1][0] || valid_at[t + 2][0];
         6: open = top_reset[t] || write_at[t + 1] != 8'd0;
-        7: open = top_reset[t] || slot_write_at[t][gate_row[gate] / 8][gate_row[gate] % 8];
+        7: open = top_reset[t] || slot_write_at[t][gate_row[gate] / 8][gate_row[gate] % 8] || slot_cut_at[t][gate_row[gate]];
         8: open = top_reset[t] || valid_at[t][fold] || valid_at[t + 1][fold];
         9: open = top_reset[t] || score_at[t][fold];
         10: open = top_reset[t] || spec_at[t][fold];
@@ -290,6 +344,7 @@ module gate_edges_tb;
     int failed;
     failed = 0;
     mark_windows();
+    mark_cuts();
     for (int gate = 0; gate < GATES; gate++) begin
       expected = expected_edges(gate);
       if (unknown_edges[gate] > 0) begin
@@ -352,6 +407,7 @@ module gate_edges_tb;
     samples = meta_memory[0];
     words = meta_memory[1];
     beams = meta_memory[2];
+    beam_count = beams;
     if ($isunknown(meta_memory[0]) || samples == 0 || samples > MAX_SAMPLES || beams == 0 || beams > MAX_BEAMS) begin
       $display("FAIL gate edges: no case data in %s", case_dir);
       $finish;

@@ -14,12 +14,18 @@ module oronsay_vu_tb;
   localparam int RING_SETTLE_CYCLES = 8;
   localparam int ERROR_SETTLE_PS = 80000;
   localparam int STUCK_CYCLES = 6000;
+  localparam int CUT_PAUSE_CYCLES = 600;
   localparam logic [27:0] RESET_CONFIG = {1'b0, 11'd1024, 16'd0};
 
   localparam int SEGMENT_CASE = 0;
   localparam int SEGMENT_FILLER = 1;
   localparam int SEGMENT_PROBE = 2;
   localparam int SEGMENT_DISABLED = 3;
+  localparam int SEGMENT_FLAGGED = 4;
+
+  localparam int RING_TAKEN = 0;
+  localparam int RING_RESET = 1;
+  localparam int RING_UNSURE = 2;
 
   localparam int EVENT_RING_SHIFT = 0;
   localparam int EVENT_RING_CYCLE = 1;
@@ -86,6 +92,9 @@ module oronsay_vu_tb;
     bit errored;
     int run;
     int position;
+    bit cut;
+    int cut_bins;
+    int cut_end;
 
     function void clear();
       chirp = 0;
@@ -100,16 +109,26 @@ module oronsay_vu_tb;
       errored = 1'b0;
       run = -1;
       position = 0;
+      cut = 1'b0;
+      cut_bins = 0;
+      cut_end = 0;
     endfunction
 
     function void take(bit first, logic [27:0] config_word);
       int field;
       started = 1'b0;
       errored = 1'b0;
+      cut = 1'b0;
       if (chirp == 0) begin
         if (first) begin
           errored = open && received < length;
           started = 1'b1;
+          // an enabled beam cut short keeps the running numbers of its bins
+          if (errored && enabled) begin
+            cut = 1'b1;
+            cut_bins = received;
+            cut_end = runs;
+          end
         end else if (open && received == length) begin
           errored = 1'b1;
           started = 1'b1;
@@ -222,6 +241,8 @@ module oronsay_vu_tb;
   int window_block [0:MAX_RUNS-1];
   longint complete_edge [0:MAX_RUNS-1];
   bit complete_unsure [0:MAX_RUNS-1];
+  longint cut_edge [0:MAX_RUNS-1];
+  bit cut_unsure [0:MAX_RUNS-1];
   longint first_word_edge [0:MAX_RUNS-1];
   int east_count = 0;
   bit previous_east_valid = 1'b0;
@@ -234,13 +255,24 @@ module oronsay_vu_tb;
   // ring model and framing error
   logic [28:0] ring_value = 29'd0;
   logic [28:0] ring_known = 29'd0;
-  int ring_settle = 0;
   bit ring_watch = 1'b0;
-  real update_edge_ps = 0.0;
+  real update_edge_ps = -1.0e9;
   int update_total = 0;
   logic [27:0] last_config = RESET_CONFIG;
   bit error_model = 1'b0;
   real error_changed_ps = 0.0;
+  bit clear_waiting = 1'b0;
+  real clear_until_ps = -1.0;
+  real flag_taken_ps = 0.0;
+
+  // ring reset synchroniser, as the ring's registers take it; the stages
+  // start unknown
+  real ring_rise_ps = -1.0;
+  real ring_reset_changed_ps = -1.0;
+  bit ring_first_stage = 1'b0;
+  bit ring_second_stage = 1'b0;
+  bit ring_first_unsure = 1'b1;
+  bit ring_second_unsure = 1'b1;
 
   // replay stream of the reset run
   int replay_a = -1;
@@ -280,6 +312,7 @@ module oronsay_vu_tb;
     end
   endfunction
 
+  // window_length holds the bins that a cut beam received, from its cut on
   function automatic int needed_bin(int window);
     int rest;
     rest = window_length[window] - 1 - window_position[window];
@@ -290,6 +323,24 @@ module oronsay_vu_tb;
     longint offset;
     offset = ((edge_number - first_read_edge) % 128 + 128) % 128;
     return offset > 128 - ZONE;
+  endfunction
+
+  // first slot for which a bin taken at this edge is complete, and so a cut
+  function automatic longint slot_of(longint edge_number);
+    return (edge_number + ZONE - first_read_edge + 127) / 128;
+  endfunction
+
+  // the last four windows of a cut beam wait for the cut, the others only for their own bins
+  function automatic void mark_cut(int received, int run_end, longint edge_number, bit timed);
+    for (int run = run_end - received; run < run_end; run++) begin
+      if (run >= 0 && run < MAX_RUNS) begin
+        window_length[run] = received;
+        if (timed && run >= run_end - 4) begin
+          cut_edge[run] = edge_number;
+          cut_unsure[run] = in_zone(edge_number);
+        end
+      end
+    end
   endfunction
 
   function automatic int readable_windows();
@@ -405,15 +456,16 @@ module oronsay_vu_tb;
     offer_first = 1'b0;
     offer_permit = 1'b0;
     case (segment.kind)
-      SEGMENT_CASE: begin
+      SEGMENT_CASE, SEGMENT_FLAGGED: begin
         offer_index = segment.start + segment_position;
         offer_data = west_memory[offer_index][31:0];
-        offer_first = west_memory[offer_index][32];
+        offer_first = west_memory[offer_index][32] || (segment.kind == SEGMENT_FLAGGED && segment_position == 0);
         offer_permit = beam_of_sample[offer_index] >= 0;
         offer_block = run_of_bin[offer_index / 128];
       end
+      // a probe carries west_first at the position given in its start field
       SEGMENT_PROBE: begin
-        offer_first = segment_position == 0;
+        offer_first = segment_position == segment.start;
       end
       SEGMENT_DISABLED: begin
         offer_first = segment_position == 0;
@@ -456,6 +508,10 @@ module oronsay_vu_tb;
       if (rst_n && framing.chirp == 127 && in_zone(edge_count + 1)) begin
         ready_to_offer = 1'b0;
       end
+      if (rst_n && framing.chirp == 0 && offer_first && framing.open && framing.enabled && framing.received < framing.length
+          && in_zone(edge_count + 1)) begin
+        ready_to_offer = 1'b0;
+      end
       offer_valid = ready_to_offer;
     end
     west_valid = offer_valid;
@@ -470,11 +526,20 @@ module oronsay_vu_tb;
     chirp = framing.chirp;
     framing.take(offer_first, config_belief);
     beams_opened = framing.beams;
+    if (framing.errored && now_ps() < clear_until_ps) begin
+      fail("bench: a framing error raised while a clearing update is applied");
+    end
     if (framing.errored && !error_model) begin
       error_model = 1'b1;
       error_changed_ps = now_ps();
     end
-    if (offer_kind == SEGMENT_CASE && framing.started != (beam_of_sample[offer_index] >= 0)) begin
+    if (framing.errored && chirp != 0) begin
+      flag_taken_ps = now_ps();
+    end
+    if (framing.cut) begin
+      mark_cut(framing.cut_bins, framing.cut_end, edge_count, 1'b1);
+    end
+    if ((offer_kind == SEGMENT_CASE || offer_kind == SEGMENT_FLAGGED) && framing.started != (beam_of_sample[offer_index] >= 0)) begin
       fail($sformatf("bench: sample %0d opens a beam against the case's beam list", offer_index));
     end
     if (offer_permit) begin
@@ -490,7 +555,9 @@ module oronsay_vu_tb;
         window_block[run] = offer_block;
         complete_edge[run] = -1;
         complete_unsure[run] = 1'b0;
-        if (offer_kind == SEGMENT_CASE && offer_block < 0) begin
+        cut_edge[run] = -1;
+        cut_unsure[run] = 1'b0;
+        if ((offer_kind == SEGMENT_CASE || offer_kind == SEGMENT_FLAGGED) && offer_block < 0) begin
           fail($sformatf("bench: bin of sample %0d is enabled here but not in the case", offer_index));
         end
         if (verbatim && offer_block != run) begin
@@ -511,6 +578,7 @@ module oronsay_vu_tb;
     int need;
     longint slot;
     longint latency;
+    bit unsure;
     first_word_edge[window] = edge_count;
     need = needed_bin(window);
     if (need >= framing.runs || complete_edge[need] < 0) begin
@@ -518,13 +586,18 @@ module oronsay_vu_tb;
       slot_previous++;
       return;
     end
-    slot = (complete_edge[need] + ZONE - first_read_edge + 127) / 128;
+    slot = slot_of(complete_edge[need]);
+    unsure = complete_unsure[need];
+    if (cut_edge[window] >= 0 && slot_of(cut_edge[window]) >= slot) begin
+      unsure = cut_unsure[window] || (unsure && slot_of(cut_edge[window]) == slot);
+      slot = slot_of(cut_edge[window]);
+    end
     if (slot < slot_previous + 1) begin
       slot = slot_previous + 1;
     end
     slot_previous = slot;
     latency = edge_count - (first_read_edge + 128 * slot + 127);
-    if (complete_unsure[need]) begin
+    if (unsure) begin
       latency_unsure++;
       return;
     end
@@ -624,43 +697,115 @@ module oronsay_vu_tb;
     end
   endtask
 
-  // ring model, checked on every falling edge
-  function automatic void ring_update_taken();
-    update_edge_ps = now_ps();
+  // ring model, checked on every falling edge. A clearing update removes the
+  // error only where it reads the error back as 1, so when the read-back is
+  // not known in advance, the value on ring_out decides. An update up to
+  // three edges after the one before is held while the request is high, and
+  // a held update clears nothing.
+  function automatic void ring_update_taken(real edge_ps);
+    bit clear_known;
+    bit clear;
+    bit held;
+    held = edge_ps - update_edge_ps < 3.5 * real'(RING_PERIOD_PS);
+    clear_known = ring_known[28];
+    clear = ring_value[28] && !held;
+    if (clear_known && clear && edge_ps - update_edge_ps < real'(HANDSHAKE_CYCLES * RING_PERIOD_PS)) begin
+      fail("bench: a clearing update while a transfer may be under way");
+    end
+    update_edge_ps = edge_ps;
     update_total++;
-    if (update_edge_ps - error_changed_ps > real'(ERROR_SETTLE_PS)) begin
+    if (edge_ps - error_changed_ps > real'(ERROR_SETTLE_PS)) begin
       ring_value[28] = error_model;
       ring_known[28] = 1'b1;
     end else begin
       ring_known[28] = 1'b0;
     end
+    if (!clear_known && !held) begin
+      fail("bench: an update whose clear bit the bench does not know");
+    end else if (clear) begin
+      clear_until_ps = edge_ps + real'(RING_PERIOD_PS);
+      if (!ring_known[28]) begin
+        clear_waiting = 1'b1;
+      end else if (error_model) begin
+        error_model = 1'b0;
+        error_changed_ps = edge_ps;
+      end
+    end
   endfunction
 
-  always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      ring_known = 29'd0;
-      ring_settle = RING_SETTLE_CYCLES;
-      ring_watch = 1'b1;
-    end else if (ring_settle > 0) begin
-      ring_settle--;
-      if (ring_update) begin
-        fail("bench: ring update while the ring reset may still be in effect");
-      end
-      if (ring_shift) begin
-        ring_known = 29'd0;
-      end
-    end else if (ring_shift) begin
-      ring_value = {ring_value[27:0], ring_in};
-      ring_known = {ring_known[27:0], 1'b1};
-    end else if (ring_update) begin
-      ring_update_taken();
+  function automatic void drive_ring_reset(bit level);
+    ring_rst_n = level;
+    ring_reset_changed_ps = now_ps();
+  endfunction
+
+  // the registers take ring_rst_n two edges after the synchroniser samples
+  // it, or at once in scan mode. A change in the time step of the edge may
+  // be sampled on either side.
+  function automatic int ring_reset_state(real edge_ps);
+    bit changed;
+    int state;
+    changed = ring_reset_changed_ps == edge_ps;
+    if (scan_mode) begin
+      return changed ? RING_UNSURE : (ring_rst_n ? RING_TAKEN : RING_RESET);
     end
+    state = ring_second_unsure ? RING_UNSURE : (ring_second_stage ? RING_TAKEN : RING_RESET);
+    ring_second_stage = ring_first_stage;
+    ring_second_unsure = ring_first_unsure;
+    ring_first_stage = ring_rst_n;
+    ring_first_unsure = changed;
+    return state;
+  endfunction
+
+  // inputs as the edge takes them, the reset once the time step has settled
+  always @(posedge ring_clk) begin
+    real edge_ps;
+    bit shift;
+    bit update;
+    bit data;
+    edge_ps = now_ps();
+    ring_rise_ps = edge_ps;
+    shift = ring_shift;
+    update = ring_update;
+    data = ring_in;
+    #(1ps);
+    case (ring_reset_state(edge_ps))
+      RING_RESET: begin
+        ring_value = 29'd0;
+        ring_known = '1;
+        ring_watch = 1'b1;
+        clear_waiting = 1'b0;
+      end
+      RING_UNSURE: begin
+        ring_known = 29'd0;
+        ring_watch = 1'b1;
+        clear_waiting = 1'b0;
+        if (update && !shift && rst_n) begin
+          fail("bench: ring update at an edge that the ring reset may or may not take");
+        end
+      end
+      default: begin
+        if (shift) begin
+          ring_value = {ring_value[27:0], data};
+          ring_known = {ring_known[27:0], 1'b1};
+        end else if (update) begin
+          ring_update_taken(edge_ps);
+        end
+      end
+    endcase
   end
 
   always @(negedge ring_clk) begin
     if (ring_watch) begin
       if ($isunknown(ring_out)) begin
         fail("unknown value on ring_out");
+      end else if (clear_waiting) begin
+        clear_waiting = 1'b0;
+        ring_value[28] = ring_out;
+        ring_known[28] = 1'b1;
+        if (ring_out === 1'b1 && error_model) begin
+          error_model = 1'b0;
+          error_changed_ps = update_edge_ps;
+        end
       end else if (ring_known[28] && ring_out !== ring_value[28]) begin
         fail($sformatf("ring_out is %b, the ring should hold %b in bit 28", ring_out, ring_value[28]));
         ring_known[28] = 1'b0;
@@ -716,7 +861,7 @@ module oronsay_vu_tb;
       begin
         repeat (5) @(posedge ring_clk);
         #((1000 + script_random() % 3000) * 1ps);
-        ring_rst_n = 1'b1;
+        drive_ring_reset(1'b1);
       end
       begin
         repeat (17) @(posedge clk);
@@ -736,9 +881,16 @@ module oronsay_vu_tb;
     #(1ps);
   endtask
 
+  // the minimum is 16 cycles and three ring_clk periods, so that the ring's
+  // copy of the framing error has seen it cleared
   task automatic core_reset_release();
+    int cycles;
     real remaining;
-    remaining = reset_fall_ps + 16.0 * real'(period_ps) - now_ps();
+    cycles = (3 * RING_PERIOD_PS + period_ps - 1) / period_ps;
+    if (cycles < 16) begin
+      cycles = 16;
+    end
+    remaining = reset_fall_ps + real'(cycles) * real'(period_ps) - now_ps();
     if (remaining > 0.0) begin
       #(remaining * 1ps);
     end
@@ -747,23 +899,52 @@ module oronsay_vu_tb;
     rst_n = 1'b1;
   endtask
 
-  // ring reset for four periods, with ring_shift and ring_update pulses that must be ignored
+  // ring reset for four periods. Edges 1 and 2 after the fall still take the
+  // ring's inputs, and edges 3 and 4 take ring_shift and ring_update pulses
+  // that must be ignored.
   task automatic ring_reset_pulse(bit update_first);
     real start;
     start = now_ps();
-    ring_rst_n = 1'b0;
+    drive_ring_reset(1'b0);
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    ignored_pulses(update_first);
+    hold_until(start + 4.0 * real'(RING_PERIOD_PS));
+    drive_ring_reset(1'b1);
+  endtask
+
+  task automatic ignored_pulses(bit update_first);
+    repeat (2) @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_shift = !update_first;
     ring_update = update_first;
     ring_in = script_random() % 2 == 0;
-    @(posedge ring_clk);
     @(negedge ring_clk);
     ring_shift = update_first;
     ring_update = !update_first;
-    @(negedge ring_clk);
+    @(posedge ring_clk);
+    #(100ps);
     ring_shift = 1'b0;
     ring_update = 1'b0;
-    #((start + 4.0 * real'(RING_PERIOD_PS) - now_ps()) * 1ps);
-    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic hold_until(real time_ps);
+    if (time_ps > now_ps()) begin
+      #((time_ps - now_ps()) * 1ps);
+    end
+  endtask
+
+  function automatic bit near_edge(real rise_ps, int period);
+    real since;
+    since = now_ps() - rise_ps;
+    return since < 5.0 || since > real'(period) - 5.0;
+  endfunction
+
+  // a reset that falls in the time step of a ring_clk edge may take hold one edge later
+  task automatic avoid_edges();
+    while (near_edge(clk_rise_ps, period_ps) || near_edge(ring_rise_ps, RING_PERIOD_PS)) begin
+      #(11ps);
+    end
   endtask
 
   task automatic ring_phase_point();
@@ -773,24 +954,20 @@ module oronsay_vu_tb;
 
   task automatic both_reset_assert();
     real start;
-    avoid_clk_edge();
+    avoid_edges();
     start = now_ps();
     rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    drive_ring_reset(1'b0);
     reset_fall_ps = start;
-    ring_shift = 1'b1;
-    @(posedge ring_clk);
-    @(negedge ring_clk);
     ring_shift = 1'b0;
-    ring_update = 1'b1;
-    @(negedge ring_clk);
     ring_update = 1'b0;
-    #((start + 4.0 * real'(RING_PERIOD_PS) - now_ps()) * 1ps);
+    ignored_pulses(1'b0);
+    hold_until(start + 4.0 * real'(RING_PERIOD_PS));
   endtask
 
   // the ring starts shifting in its first cycle after release, the core takes a sample in its first ready cycle
   task automatic both_reset_release(logic [28:0] preload);
-    ring_rst_n = 1'b1;
+    drive_ring_reset(1'b1);
     fork
       ring_shift_word(preload, RING_SETTLE_CYCLES);
       begin
@@ -854,6 +1031,9 @@ module oronsay_vu_tb;
     for (int sample = 0; sample < sample_total; sample++) begin
       chirp = model.chirp;
       model.take(west_memory[sample][32], model.beams < beam_total ? beam_memory[model.beams] : RESET_CONFIG);
+      if (model.cut) begin
+        mark_cut(model.cut_bins, model.cut_end, 0, 1'b0);
+      end
       beam_of_sample[sample] = -1;
       if (model.started) begin
         if (model.beams > beam_total) begin
@@ -939,8 +1119,6 @@ module oronsay_vu_tb;
     if (ring_out !== captured) begin
       fail("framing error changed before the clearing update was applied");
     end
-    error_model = 1'b0;
-    error_changed_ps = update_edge_ps;
     ring_idle(HANDSHAKE_CYCLES);
     ring_write({1'b0, last_config});
     if (ring_out !== 1'b0) begin
@@ -965,6 +1143,14 @@ module oronsay_vu_tb;
       permits_granted = beam + 1;
     end
     finish_stream();
+  endtask
+
+  task automatic run_further(string name);
+    case (name)
+      "cut": run_cut();
+      "clear_race": run_clear_race();
+      default: run_ring_reset_edge();
+    endcase
   endtask
 
   // a further case in the same run, after a core reset
@@ -1139,7 +1325,7 @@ module oronsay_vu_tb;
       end
       EVENT_RING_IDLE: begin
         // the next beam is configured but held back, then a disabled configuration with the clear bit
-        // waits in the ring while ring_update is high in the first ring cycle of the reset
+        // waits in the ring while ring_update is high at the first edge that the ring reset takes
         begin_transfer(which);
         word = {1'b0, config_of(which)};
         ring_write(word);
@@ -1221,6 +1407,282 @@ module oronsay_vu_tb;
     drain_hint = "";
   endtask
 
+  // beams of the loaded case for the runs below
+  function automatic int clamped_length(logic [27:0] config_word);
+    int field;
+    field = int'(config_word[26:16]);
+    return field < 8 ? 8 : (field > 1024 ? 1024 : field);
+  endfunction
+
+  // the shortest enabled beam that starts with west_first, runs its full
+  // length and carries no other west_first
+  function automatic int whole_beam();
+    int best;
+    bit clean;
+    best = -1;
+    for (int beam = 0; beam < beam_total; beam++) begin
+      clean = beam_flagged[beam] && beam_memory[beam][27] && beam_bins[beam] == clamped_length(beam_memory[beam]);
+      for (int sample = 1; clean && sample < beam_bins[beam] * 128; sample++) begin
+        clean = !west_memory[beam_first_sample[beam] + sample][32];
+      end
+      if (clean && (best < 0 || beam_bins[beam] < beam_bins[best])) begin
+        best = beam;
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic fresh_stream();
+    core_reset_assert();
+    config_belief = RESET_CONFIG;
+    core_reset_release();
+  endtask
+
+  // the stream so far leaves east whole, and the framing error reads back as the stream gives it
+  task automatic finish_beam(int windows);
+    wait (segments.size() == 0 && !offer_pending);
+    if (readable_windows() != windows) begin
+      fail($sformatf("bench: %0d windows can be read, %0d expected", readable_windows(), windows));
+    end
+    wait_for_words(windows * 128);
+    repeat (200) @(posedge clk);
+    if (east_count != windows * 128) begin
+      fail($sformatf("%0d east words arrived, %0d expected", east_count, windows * 128));
+    end
+    @(negedge ring_clk);
+    ring_write({1'b0, last_config});
+    if (ring_out !== error_model) begin
+      fail($sformatf("framing error read back as %b, the accepted stream gives %b", ring_out, error_model));
+    end
+    ring_idle(HANDSHAKE_CYCLES);
+  endtask
+
+  // Cut beams: each enabled beam of the case that an early west_first cuts
+  // short is replayed with west_first on its first sample and L = 12, cut
+  // by a disabled beam of 8 bins and then by a whole enabled beam. Its
+  // words depend only on its own bins. The enabled beam pauses after its
+  // first sample, so that a cut beam waiting for its bins would miss the
+  // latency.
+  task automatic run_cut();
+    int follower;
+    int count;
+    verbatim = 1'b0;
+    cycle_limit = cycle + 600000;
+    follower = whole_beam();
+    count = 0;
+    for (int beam = 0; beam < beam_total && follower >= 0; beam++) begin
+      if (beam_memory[beam][27] && beam_bins[beam] < clamped_length(beam_memory[beam])) begin
+        cut_stream(beam, -1);
+        cut_stream(beam, follower);
+        count++;
+      end
+    end
+    if (count == 0) begin
+      fail($sformatf("case %s lacks a cut beam or a whole beam to replay", case_name));
+    end
+  endtask
+
+  task automatic cut_stream(int beam, int follower);
+    logic [27:0] first_config;
+    logic [27:0] second_config;
+    int windows;
+    fresh_stream();
+    first_config = {1'b1, beam_bins[beam] < 12 ? 11'd12 : beam_memory[beam][26:16], beam_memory[beam][15:0]};
+    segments.push_back('{SEGMENT_FLAGGED, beam_first_sample[beam], beam_bins[beam] * 128});
+    windows = beam_bins[beam];
+    if (follower < 0) begin
+      second_config = {1'b0, 11'd8, ~beam_memory[beam][15:0]};
+      segments.push_back('{SEGMENT_DISABLED, 0, 8 * 128});
+    end else begin
+      second_config = beam_memory[follower];
+      segments.push_back('{SEGMENT_CASE, beam_first_sample[follower], 1});
+      windows += beam_bins[follower];
+    end
+    $display("NOTE: cycle %0d, beam %0d of case %s (%0d bins) with L = %0d, cut by %s", cycle, beam, case_name,
+             beam_bins[beam], clamped_length(first_config),
+             follower < 0 ? "a disabled beam of 8 bins" : $sformatf("beam %0d (%0d bins)", follower, beam_bins[follower]));
+
+    @(negedge ring_clk);
+    ring_write({1'b0, first_config});
+    ring_idle(HANDSHAKE_CYCLES);
+    config_belief = first_config;
+    permits_granted = 1;
+
+    // the next configuration while the cut beam streams
+    wait (permits_used >= 1);
+    @(negedge ring_clk);
+    ring_write({1'b0, second_config});
+    ring_idle(HANDSHAKE_CYCLES);
+    config_belief = second_config;
+    permits_granted = 2;
+
+    wait (segments.size() == 0 && !offer_pending);
+    if (follower >= 0) begin
+      repeat (CUT_PAUSE_CYCLES) @(posedge clk);
+      segments.push_back('{SEGMENT_CASE, beam_first_sample[follower] + 1, beam_bins[follower] * 128 - 1});
+    end else begin
+      repeat (20000) @(posedge clk);
+      if (east_count != windows * 128) begin
+        fail($sformatf("%0d of the %0d east words of the cut beam left in the 20,000 cycles after it", east_count,
+                       windows * 128));
+      end
+    end
+    drain_hint = ", the windows of a cut beam";
+    finish_beam(windows);
+    drain_hint = "";
+  endtask
+
+  // Clear race: after a core reset, a clearing update at ring_clk edge U and
+  // a west_first off chirp 0 taken 0 to 40 cycles before U. Either the
+  // clearing update reads the error back, or the next update does.
+  task automatic run_clear_race();
+    bit first_read [0:40];
+    bit second_read [0:40];
+    string outcome;
+    int beam;
+    verbatim = 1'b0;
+    cycle_limit = cycle + 600000;
+    for (int lead = 0; lead <= 40; lead++) begin
+      fresh_stream();
+      clear_race_point(lead, first_read[lead], second_read[lead]);
+      if (first_read[lead] == second_read[lead]) begin
+        fail($sformatf("flag taken %0d cycles before a clearing update: error read back as %b, then %b",
+                       lead, first_read[lead], second_read[lead]));
+      end
+    end
+    outcome = "";
+    for (int lead = 0; lead <= 40; lead++) begin
+      if (lead == 40 || first_read[lead + 1] != first_read[lead] || second_read[lead + 1] != second_read[lead]) begin
+        outcome = {outcome, outcome.len() > 0 ? ", " : "", $sformatf("%b then %b up to %0d", first_read[lead],
+                   second_read[lead], lead)};
+      end
+    end
+    $display("NOTE: clear race, error read back by the clearing update and the next, by cycles from the flag to the update: %s",
+             outcome);
+
+    beam = whole_beam();
+    if (beam < 0) begin
+      fail($sformatf("case %s has no whole beam to replay", case_name));
+      return;
+    end
+    fresh_stream();
+    segments.push_back('{SEGMENT_CASE, beam_first_sample[beam], beam_bins[beam] * 128});
+    @(negedge ring_clk);
+    ring_write({1'b0, beam_memory[beam]});
+    ring_idle(HANDSHAKE_CYCLES);
+    config_belief = beam_memory[beam];
+    permits_granted = 1;
+    finish_stream();
+  endtask
+
+  task automatic clear_race_point(int lead, output bit first, output bit second);
+    real update_ps;
+    @(negedge ring_clk);
+    update_ps = now_ps() + 29.0 * real'(RING_PERIOD_PS) + real'(RING_LOW_PS);
+    fork
+      begin
+        ring_shift_word({1'b1, config_belief}, 0);
+        ring_update_edge();
+      end
+      place_flag(update_ps - real'(lead * period_ps));
+    join
+    @(negedge ring_clk);
+    first = ring_out;
+    if (longint'(update_ps - flag_taken_ps) / period_ps != lead) begin
+      fail($sformatf("bench: flag taken %0.0f ps before the update, %0d cycles intended", update_ps - flag_taken_ps, lead));
+    end
+
+    // read-back shifts, then the second update 12 periods later
+    ring_shift_word({1'b0, config_belief}, 0);
+    ring_idle(12);
+    ring_update_edge();
+    @(negedge ring_clk);
+    second = ring_out;
+    last_config = config_belief;
+    ring_idle(HANDSHAKE_CYCLES);
+  endtask
+
+  // a sample at chirp 0 and one with west_first at chirp 1, the second taken
+  // at the last edge up to the target
+  task automatic place_flag(real target_ps);
+    do begin
+      @(posedge clk);
+    end while (now_ps() + 3.0 * real'(period_ps) <= target_ps);
+    segments.push_back('{SEGMENT_PROBE, 1, 2});
+  endtask
+
+  // Ring reset at the update edge: ring_rst_n falls from 2 ns before to 2 ns
+  // after edge U, which takes an update (no transfer under way), and edge
+  // U + 1 takes a shift. Old and new words differ in every field, the new
+  // one is a whole beam of the case, and a probe bin after that beam shows
+  // its length through the framing error.
+  task automatic run_ring_reset_edge();
+    int beam;
+    logic [9:0] last;
+    logic [27:0] new_config;
+    logic [27:0] old_config;
+    verbatim = 1'b0;
+    cycle_limit = cycle + 600000;
+    beam = whole_beam();
+    if (beam < 0) begin
+      fail($sformatf("case %s has no whole beam to replay", case_name));
+      return;
+    end
+    new_config = beam_memory[beam];
+    last = ~10'(clamped_length(new_config) - 1);
+    old_config = {~new_config[27], 11'(last) + 11'd1, ~new_config[15:0]};
+    if (clamped_length(old_config) != int'(last) + 1) begin
+      fail($sformatf("bench: beam %0d of case %s has no length whose complement is a length", beam, case_name));
+      return;
+    end
+    $display("NOTE: ring reset at the update edge, words %h and then %h (beam %0d of case %s)", old_config, new_config,
+             beam, case_name);
+    for (int offset = -2000; offset <= 2000; offset += 100) begin
+      ring_reset_edge_point(offset, beam, old_config, new_config);
+    end
+  endtask
+
+  task automatic ring_reset_edge_point(int offset, int beam, logic [27:0] old_config, logic [27:0] new_config);
+    real update_ps;
+    int errors_before;
+    errors_before = error_count;
+    fresh_stream();
+    @(negedge ring_clk);
+    ring_write({1'b0, old_config});
+    ring_idle(HANDSHAKE_CYCLES);
+
+    update_ps = now_ps() + 29.0 * real'(RING_PERIOD_PS) + real'(RING_LOW_PS);
+    fork
+      begin
+        ring_shift_word({1'b0, new_config}, 0);
+        ring_update_edge();
+        ring_shift = 1'b1;
+        ring_in = script_random() % 2 == 0;
+        @(posedge ring_clk);
+        #(100ps);
+        ring_shift = 1'b0;
+      end
+      begin
+        hold_until(update_ps + real'(offset));
+        drive_ring_reset(1'b0);
+        hold_until(update_ps + real'(offset) + 4.0 * real'(RING_PERIOD_PS));
+        drive_ring_reset(1'b1);
+      end
+    join
+    last_config = new_config;
+    ring_idle(RING_SETTLE_CYCLES + 2);
+
+    // the update is applied whole, so the beam is framed by the new word
+    segments.push_back('{SEGMENT_CASE, beam_first_sample[beam], beam_bins[beam] * 128});
+    segments.push_back('{SEGMENT_PROBE, 0, 128});
+    config_belief = new_config;
+    permits_granted = 1;
+    finish_beam(beam_bins[beam]);
+    if (error_count > errors_before) begin
+      $display("NOTE: the errors above come from ring_rst_n falling %0d ps from the update edge", offset);
+    end
+  endtask
+
   string event_names [0:8] = '{"ring reset while shifting", "ring reset in a transfer cycle", "ring reset with an update pending",
                                 "ring reset while idle", "core reset in traffic", "core reset in a transfer cycle",
                                 "both resets in traffic", "both resets in a transfer cycle", "update pending during core reset"};
@@ -1279,7 +1741,11 @@ module oronsay_vu_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = test_name == "stalls" ? "workload" : (test_name == "resets" ? "framing" : test_name);
+      case (test_name)
+        "stalls": case_name = "workload";
+        "resets", "cut", "clear_race", "ring_reset_edge": case_name = "framing";
+        default: case_name = test_name;
+      endcase
     end
     if ($test$plusargs("bypass")) begin
       scan_mode = 1'b1;
@@ -1308,8 +1774,12 @@ module oronsay_vu_tb;
       core_loop();
     join_none
 
-    load_case();
+    // The case loads after the reset. Loaded first, its code sits ahead of
+    // the reset's fork in the initial block, and Verilator 5.046 with
+    // --output-split-cfuncs then declares the fork's join outside the
+    // coroutine that waits on it, which does not compile.
     initial_reset();
+    load_case();
     case (test_name)
       "workload", "weak", "migrate", "long_beams", "framing", "fullscale", "zeros": begin
         run_case();
@@ -1321,12 +1791,20 @@ module oronsay_vu_tb;
       "resets": begin
         run_resets();
       end
+      "cut", "clear_race", "ring_reset_edge": begin
+        run_further(test_name);
+      end
       default: begin
         fail({"unknown test ", test_name});
       end
     endcase
+    // a further test on the same case, or a further case
     if ($value$plusargs("then=%s", next_case)) begin
-      run_next_case();
+      if (next_case == "cut" || next_case == "clear_race" || next_case == "ring_reset_edge") begin
+        run_further(next_case);
+      end else begin
+        run_next_case();
+      end
     end
     finish_run();
   end
