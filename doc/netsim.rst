@@ -137,7 +137,8 @@ run.
      - edge 4
      - known
    * - ``ring_out``
-     - first ``ring_clk`` edge after ``ring_rst_n`` falls
+     - third ``ring_clk`` edge after ``ring_rst_n`` falls, the first at
+       which the ring's registers take the reset
      - known
    * - enable of every clock gate (39 at the top, 4 in each partition)
      - edge 3

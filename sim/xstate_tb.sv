@@ -15,7 +15,7 @@ module xstate_tb;
   localparam int PORT_FROM = 1;
   localparam int GATE_FROM = 3;
   localparam int DATA_FROM = 4;
-  localparam int RING_FROM = 1;
+  localparam int RING_FROM = 3;
 
   // the last edge after the release of rst_n at which core registers are still reset
   localparam int RESET_UNTIL = 5;
