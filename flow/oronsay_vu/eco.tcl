@@ -25,6 +25,39 @@ read_spef -corner fast $env(ECO_SPEF)
 source $env(ECO_TRIM)
 source $env(ECO_SLEW)
 source $env(ECO_COMMON)
+
+# flops that still launch a hold miss move one flavour slower where their
+# pins have room for it at the slow corner. The common pass never finds a
+# flop whose name holds a bus index, since it looks the timer's name up in
+# the database, which keeps the index escaped. Slacks here are in the
+# SDC's ps.
+set flop_room 40.0
+set flops {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
+  foreach pin [lreverse [[$path_end path] pins]] {
+    set inst [$pin instance]
+    if {$inst eq "NULL"} continue
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL"} continue
+    set name [$db_inst getName]
+    set master [[$db_inst getMaster] getName]
+    if {![regexp {^(SDF|DFF)} $master]} continue
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} break
+    set room 1e9
+    foreach flop_pin [get_pins -quiet -of_objects $inst] {
+      if {[get_property $flop_pin lib_pin_name] eq "CLK"} continue
+      set slack [get_property $flop_pin slack_max]
+      if {[string is double -strict $slack] && $slack < $room} { set room $slack }
+    }
+    set target [[ord::get_db] findMaster "$stem[dict get {SL L L R} $flavour]"]
+    if {$room >= $flop_room && $target ne "NULL"} { dict set flops $name $target }
+    break
+  }
+}
+apply $flops "hold flop"
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "eco: after the flop pass, worst setup %.1f ps, worst hold %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 # sign-off's own extraction judges what is left
 if {$setup < 0 || $hold < 0} {
   puts "eco: timing still missed after the swaps"
