@@ -165,9 +165,10 @@ RTL gives the same register no influence, and the equivalence of netlist and
 RTL is left to sign-off. The longer netlist run is therefore not part of
 ``xstate-sim``. It can be repeated with ``XSTATE_NETLIST_EDGES=2700``.
 
-Both runs passed with the same figures: ``west_ready`` and ``east_valid``
-known from edge 1, the gate enables from edge 3, ``east_data`` from edge 4
-and ``ring_out`` from the first ``ring_clk`` edge.
+On ``vu_fold-r11`` with ``oronsay_vu-r11`` both runs passed with the same
+figures: ``west_ready`` and ``east_valid`` known from edge 1, the gate
+enables from edge 3, ``east_data`` from edge 4 and ``ring_out`` from the
+third ``ring_clk`` edge.
 
 A missing reset term in a clock-gate enable is caught as follows. In the RTL
 with ``~reset_n`` removed from the resampler and FFT gates of ``vu_fold``,

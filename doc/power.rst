@@ -314,7 +314,12 @@ four times the partition's figure, 240.0 mW, to give release 1.1's
 ``oronsay_vu-r10`` is the top built on ``vu_fold-r10``'s views, measured
 with ``signoff run --only power,slack,clocks,electrical`` beside that
 partition's full run, so it counts each partition at 56.18 mW (the table
-reads that figure with ``--fold``).
+reads that figure with ``--fold``). ``oronsay_vu-r11``, the top with the
+repaired RTL on ``vu_fold-r11``'s views, reads 331.65 mW with its
+partitions at 55.95 mW (``make power-table`` on its full sign-off, not in
+the table below): register files 92.75 mW, and the top's own logic
+15.09 mW, of which the clock tree is 4.83 mW (627 buffers) and the hold
+buffers 0.29 mW.
 
 .. list-table::
    :header-rows: 1

@@ -245,3 +245,32 @@ macros.
      - 0
      - pass
      - 8,629
+   * - ``vu_fold-r11``
+     - ``2395eeb`` (rebuilt at ``b2dca14``)
+     - GDS after ECO; full sign-off (PASS, 55.95 mW)
+     - +8.5
+     - 0
+     - +2.4
+     - 0
+     - pass
+     - 8,587
+   * - ``oronsay_vu-r10``
+     - ``c19efba``, ``vu_fold-r10`` views
+     - assembled GDS after ECO; sign-off power, slack, clocks and
+       electrical (FAIL: clock slew 61.2 ps)
+     - +73.5
+     - not read
+     - +3.5
+     - not read
+     - not run
+     - not read
+   * - ``oronsay_vu-r11``
+     - ``e40acee``, ``vu_fold-r11`` views
+     - assembled GDS after ECO; full sign-off (PASS, 331.65 mW); own
+       checks flat timing and clock figures FAIL (E2 early at FF)
+     - +56.8
+     - 0
+     - +1.6
+     - 0
+     - pass
+     - 2,525

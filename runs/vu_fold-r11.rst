@@ -76,5 +76,27 @@ files, scorer cyan, spectrum buffer magenta.
 .. image:: images/vu_fold_route_r11.png
    :width: 600
 
-Not run on this layout: the other sign-off checks, the own checks, and a
-top on its views.
+Rebuilt and signed off
+----------------------
+
+The machine was replaced after this run. ``make vu_fold-latency`` from an
+empty ``build/`` at ``b2dca14`` (8 threads), whose partition inputs equal
+those of the release commit, gave the same clock-port latency::
+
+    corner SS transition 17.0 ps sinks 5724 mean 213.1 ps min 190.3 ps max 253.1 ps
+    corner TT transition 17.0 ps sinks 5724 mean 167.0 ps min 147.2 ps max 200.8 ps
+    corner FF transition 17.0 ps sinks 5724 mean 143.6 ps min 125.0 ps max 173.8 ps
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran the full sign-off of this
+layout beside the top's build (``-j 6``, 29 minutes)::
+
+    figures: ... power_mw=55.954 period_ns=0.8333 setup_slack_ns=0.008517 hold_slack_ns=0.002364 ...
+    SIGNOFF PASS vu_fold: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Power, setup and hold equal the first run's. Clocks: port registers within
+29.1 ps of the mean (sign-off's limit is 41.7 ps, 5 % of the period),
+clock skew 51.9 ps, slew 49.9 ps at TT. Static drop 0.66 % on VDD and
+0.51 % on VSS with ideal supplies on the partition's M7 pins. Mutants: 30
+of 30 caught over all modules and 15 of 20 in control logic (at least 14),
+the survivors in the scorer's settle and valid pipeline, the FFT enable
+and a twiddle index pipeline. Coverage 100 % of lines and branches.

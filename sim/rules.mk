@@ -171,7 +171,10 @@ gate-edges-netlist:
 	mkdir -p $(GATE_EDGES_DIR)/netlist
 	$(PYTHON) sim/cell_models.py --kit $(CELL_LIBRARY) --netlist $(TOP_NETLIST) $(FOLD_NETLIST) \
 	  --model $(NETSIM_MACROS) --out $(GATE_EDGES_DIR)/netlist/cells.v
-	sed -i 's/^\(\s*\)reg q;/&\n\1initial q = 1'"'"'b0;/' $(GATE_EDGES_DIR)/netlist/cells.v
+	# a primitive takes its initial statement after every declaration
+	awk '/^primitive/ { held = 0 } /^[ \t]*reg q;/ { held = 1 } /^[ \t]*table/ && held { print "\tinitial q = 1'"'"'b0;"; held = 0 } { print }' \
+	  $(GATE_EDGES_DIR)/netlist/cells.v > $(GATE_EDGES_DIR)/netlist/cells_initial.v
+	mv $(GATE_EDGES_DIR)/netlist/cells_initial.v $(GATE_EDGES_DIR)/netlist/cells.v
 	test $$(grep -c "initial q = 1'b0;" $(GATE_EDGES_DIR)/netlist/cells.v) -gt 0
 	$(PYTHON) sim/gate_edges.py --top $(TOP_NETLIST) --fold $(FOLD_NETLIST) \
 	  --out $(GATE_EDGES_DIR)/netlist/probes.svh

@@ -28,52 +28,53 @@ purple).
 
 ## Status
 
-Release 1.1 (commit `2f6e0a4`) is **signed off** at both levels, and
-every own check passes, on the layouts `vu_fold-r7` and `oronsay_vu-r9`,
-whose routed netlists `make signoff` at that commit rebuilt with equal MD5.
-The figures below come from these runs.
+Release 1.1 (commit `2f6e0a4`, layouts `vu_fold-r7` and `oronsay_vu-r9`)
+is the last release that is **signed off** at both levels with every own
+check passing.
+
+Main carries the power changes of doc/power.rst and three repairs of the
+top's RTL: a framing error raised after an update's read-back is no longer
+cleared by it, a beam cut short by an early `west_first` leaves without
+waiting for later beams, and the ring reset is asserted and released at
+`ring_clk` edges (specification, sections Configuration ring, Cube writer
+and window reader, Resets). At commit `e40acee` both levels end in
+**SIGNOFF PASS** on the layouts `vu_fold-r11` and `oronsay_vu-r11`, built
+on a new machine from an empty `build/` (runs/vu_fold-r11.rst,
+runs/oronsay_vu-r11.rst). Two own checks fail on them, flat timing and the
+clock figures, because the mouths' registers are clocked up to 22.1 ps
+early at FF, so main is not a release. The figures below come from these
+runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 128 cycles a bin | 128 cycles a bin | sign-off `bench` (`test=workload`), `oronsay_vu-r9` |
-| Output latency, last window read to first east word | 200 cycles | 179 cycles | sign-off `bench` and `gatesim`, `oronsay_vu-r9` |
-| Window path, bank read to resampler input | 4 cycles, equal in every partition | 4 cycles in every partition, on the netlists | `make window-probe`, `vu_fold-r7` with `oronsay_vu-r9` |
-| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `function-r2`, and passed in release 1.1 |
-| Partition setup and hold | 0 ps at every corner | setup +15.2 ps (func SS), hold +0.7 ps (FF) | sign-off, `vu_fold-r7` |
-| Top setup and hold | 0 ps at every corner | setup +29.3 ps (func SS), hold +5.2 ps (FF) | sign-off, `oronsay_vu-r9` |
-| Flat setup and hold, both modes | 0 ps | setup +15.2 ps (func SS), hold +2.2 ps (FF), shift +657.0 / +2.2 ps | `make flat-timing`, `vu_fold-r7` with `oronsay_vu-r9` |
-| Partition input budget, flat | by 333.3 ps after the mean, not before it | +28.3 ps to spare at SS, +1.2 ps at FF (worst over all input pins, `rst_n` included) | `make flat-timing`, `vu_fold-r7` with `oronsay_vu-r9` |
-| Clock skew over both levels | 100 ps | 56.7 / 46.8 / 49.6 ps at SS / TT / FF | `make clock-figures`, `vu_fold-r7` with `oronsay_vu-r9` |
-| Insertion delay | 600 ps | at most 534.5 ps (SS) | `make clock-figures`, `vu_fold-r7` with `oronsay_vu-r9` |
-| Partitions' mean arrivals | within 10 ps | 4.0 / 2.6 / 4.5 ps apart | `make clock-figures`, `vu_fold-r7` with `oronsay_vu-r9` |
-| Partition clock-port latency | stated 213 / 167 / 143 ps, met within 20 ps | 213.9 / 167.4 / 143.6 ps alone, within 3 ps of the statement in flat timing | `make vu_fold-latency`, `vu_fold-r7`, and `make clock-figures` with `oronsay_vu-r9` |
-| E2 against its partition's mean | 0 within 20 ps | -10.8 to +19.0 ps (SS), -11.8 to +3.1 ps (TT), -11.7 to -3.2 ps (FF) | `make clock-figures`, `vu_fold-r7` with `oronsay_vu-r9` |
-| Clock slew at TT | 60 ps | partition 21.8 ps, top 50.4 ps | sign-off `clocks`, `vu_fold-r7` and `oronsay_vu-r9` |
-| Port registers from the mean | 41.7 ps | partition 25.8 ps, top 18.7 ps | sign-off `clocks`, `vu_fold-r7` and `oronsay_vu-r9` |
-| Hold buffers | 8 % of cell area in the partition, 10 % at the top | partition 2.19 %, top 4.72 % | `make hold-account`, `vu_fold-r7` with `oronsay_vu-r9` |
-| SLVT cells | 28 % of cells | partition 22.2 %, top 14.5 % | `make layout-figures`, `vu_fold-r7` with `oronsay_vu-r9` |
-| Static IR drop | 3.0 % a rail, split as 1.0 % in a partition and 2.0 % at the top | partition 0.84 % on each rail, top 0.98 % on VDD and 1.18 % on VSS, combined at most 1.36 % on VDD and 1.76 % on VSS, at TT with 0.70 V at 16 um bumps of each rail on a 34.56 um lattice (25.92 um over the banks), the bump map that the integration notes require of the SoC, since the requirements give none | sign-off `ir`, `vu_fold-r7` and `oronsay_vu-r9`, and `make ir-combined` on both |
-| Partition outline | 17,970 to 18,335 um2 | 18,152.9 um2 (118.368 x 153.360 um) | sign-off, `vu_fold-r7` |
-| Top outline | 176,830 to 180,400 um2 | 178,618 um2 (531.792 x 335.880 um) | sign-off, `oronsay_vu-r9` |
-| Partition size | about 30,000 cells (estimate) | 61,068 cells at synthesis, TAPS = 2 | sign-off, `vu_fold-r7` |
-| Top's own size | about 12,000 cells (estimate) | 10,448 cells at synthesis | sign-off, `oronsay_vu-r9` |
+| Throughput | 128 cycles a bin | 128 cycles a bin | sign-off `bench` (`test=workload`), `oronsay_vu-r11` |
+| Output latency, last window read to first east word | 200 cycles | 179 cycles | sign-off `bench` and `gatesim`, `oronsay_vu-r11` |
+| Window path, bank read to resampler input | 4 cycles, equal in every partition | 4 cycles in every partition, on the netlists | `make window-probe`, `vu_fold-r11` with `oronsay_vu-r11` |
+| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `vu_fold-r11` and `oronsay_vu-r11` |
+| Partition power | at most 56.0 mW | 55.95 mW | sign-off `power`, `vu_fold-r11` |
+| Block power | at most 332.0 mW | 331.65 mW (partitions at 55.95 mW) | sign-off `power`, `oronsay_vu-r11` |
+| Partition setup and hold | 0 ps at every corner | setup +8.5 ps (func SS), hold +2.4 ps (FF) | sign-off, `vu_fold-r11` |
+| Top setup and hold | 0 ps at every corner | setup +56.8 ps (func SS), hold +1.6 ps (FF) | sign-off, `oronsay_vu-r11` |
+| Flat setup and hold, both modes | 0 ps | setup +13.1 ps (func SS), hold +1.6 ps (FF), shift +664.8 / +1.6 ps | `make flat-timing`, `vu_fold-r11` with `oronsay_vu-r11` |
+| Partition input budget, flat | by 333.3 ps after the mean, not before it | **missed** at FF: window inputs -4.3 ps (`u_fold0`), -7.6 ps (`u_fold2`), -2.2 ps (`u_fold3`) before the mean; +19.4 ps at SS | `make flat-timing`, `vu_fold-r11` with `oronsay_vu-r11` |
+| Clock skew over both levels | 100 ps | 80.8 / 73.9 / 71.6 ps at SS / TT / FF | `make clock-figures`, `vu_fold-r11` with `oronsay_vu-r11` |
+| Insertion delay | 600 ps | at most 545.1 ps (SS) | `make clock-figures`, `vu_fold-r11` with `oronsay_vu-r11` |
+| Partitions' mean arrivals | within 10 ps | 5.5 / 3.1 / 5.9 ps apart | `make clock-figures`, `vu_fold-r11` with `oronsay_vu-r11` |
+| Partition clock-port latency | stated 213 / 167 / 144 ps, met within 20 ps | 213.1 / 167.0 / 143.6 ps alone, 214.6 to 215.0 / 168.2 to 168.4 / 144.8 to 145.1 ps in flat timing | `make vu_fold-latency`, `vu_fold-r11`, and `make clock-figures` with `oronsay_vu-r11` |
+| E2 against its partition's mean | 0 within 20 ps | -11.6 to +4.1 ps (SS), -15.9 to -6.8 ps (TT), **-22.1** to -13.1 ps (FF, `u_fold2` missed) | `make clock-figures`, `vu_fold-r11` with `oronsay_vu-r11` |
+| Clock slew at TT | 60 ps | partition 49.9 ps, top 59.7 ps | sign-off `clocks`, `vu_fold-r11` and `oronsay_vu-r11` |
+| Port registers from the mean | 41.7 ps | partition 29.1 ps, top 31.6 ps | sign-off `clocks`, `vu_fold-r11` and `oronsay_vu-r11` |
+| Hold buffers | 8 % of cell area in the partition, 10 % at the top | partition 3.50 %, top 4.44 % | `make hold-account`, `vu_fold-r11` with `oronsay_vu-r11` |
+| SLVT cells | 28 % of cells | partition 22.9 %, top 13.7 % | `make layout-figures`, `vu_fold-r11` with `oronsay_vu-r11` |
+| Static IR drop | 3.0 % a rail, split as 1.0 % in a partition and 2.0 % at the top | partition 0.66 % on VDD and 0.51 % on VSS, top 1.04 % and 1.39 %, combined at most 1.14 % on VDD and 1.36 % on VSS, at TT with 0.70 V at 16 um bumps of each rail on a 34.56 um lattice (25.92 um over the banks), the bump map that the integration notes require of the SoC, since the requirements give none | sign-off `ir`, `vu_fold-r11` and `oronsay_vu-r11`, and `make ir-combined` on both |
+| Partition outline | 17,970 to 18,335 um2 | 18,152.9 um2 (118.368 x 153.360 um) | sign-off, `vu_fold-r11` |
+| Top outline | 176,830 to 180,400 um2 | 178,618 um2 (531.792 x 335.880 um) | sign-off, `oronsay_vu-r11` |
+| Partition size | about 30,000 cells (estimate) | 61,201 cells at synthesis, TAPS = 2 | sign-off, `vu_fold-r11` |
+| Top's own size | about 12,000 cells (estimate) | 11,026 cells at synthesis | sign-off, `oronsay_vu-r11` |
 
 The partition is about twice its estimate at the smallest resampler (two
 taps), because its complex multipliers and resampler are built from
 registered 8 x 8 partial products (specification, section Size).
-
-Main has moved on since: it carries power changes toward release 1.2
-(doc/power.rst), which are not signed off. The partition with all of them,
-`vu_fold-r11` (scorer total gate), draws 55.95 mW in sign-off's power
-check (release 1.1: 60.01 mW; logic 26.94 to 22.89 mW, 15.0 %), with
-setup +8.5 ps and hold +2.4 ps. The top `oronsay_vu-r10`, built on the
-partition before it (`vu_fold-r10`, 56.18 mW) with the delay balance by
-power, draws 332.45 mW, its own logic 14.97 mW against release 1.1's
-16.25 mW; it fails sign-off's clock slew by 1.2 ps at one leaf of the
-reader (runs/oronsay_vu-r10.rst). A rebuild of `2f6e0a4` in a work tree
-from an empty `build/` on a new machine gave `vu_fold-r7`'s `6_eco.v` and
-`oronsay_vu-r9`'s `4_cts.odb` with equal MD5, and sign-off's power of that
-partition 60.01 mW.
 
 ### RTL changes after the freeze
 
@@ -102,53 +103,56 @@ is clocked only for the winning fold (captures at the selector 0.24 to
 word take a clock gate of their own (56.18 to 55.95 mW, `vu_fold-r10`
 against `vu_fold-r11`).
 
+Three repairs of the top's RTL followed, each with a testbench run that
+fails on the RTL before it (commit `20cc0b3`): an update's clear bit acts
+only where the same update reads the framing error back as 1
+(`test=clear_race`), an early `west_first` rewrites the cut beam's last
+tails so that its windows leave on the cut (`test=cut`), and `ring_rst_n`
+enters a plain two-flop synchroniser of `ring_clk` (`test=ring_reset_edge`,
+commit `9a7d47b`). `oronsay_vu-r11` is the first layout with them.
+
 ### Open items
 
-- Release 1.2 has not been built. The partition's target (at most
-  56.0 mW) is met by `vu_fold-r11` (55.95 mW, the third routed
-  change after `vu_fold-r8` and `vu_fold-r9`), whose full sign-off and own checks have
-  not run. The block's target (at most 332.0 mW) is not yet shown: the only
-  top on the new RTL, `oronsay_vu-r10`, counts its partitions at
-  `vu_fold-r10`'s 56.18 mW and reads 332.45 mW; its own logic gives
-  1.28 mW of the 1 mW asked. A top on `vu_fold-r11`'s views, whose stated
-  latency is 8 ps later at SS, has not been built.
-- `oronsay_vu-r10` fails sign-off's clock slew at TT by 1.2 ps on
-  `clknet_leaf_9_u_reader/window_clk` (18 loads over 85 um). The leaf split
-  passes over nets that also feed a clock inverter, and this leaf feeds a
-  `CKINVDCx10`. The mouths' dense distribution leaves, which set release
-  1.1's worst slew (50.4 ps), read 48.3 ps there. The balance's pair order
-  no longer shapes the tree: the order and its reverse give the same
-  `4_cts.odb` (review row PR-14). The 8 ps of room under 60 ps at TT is not
-  shown yet.
-- `vu_fold-r11`'s port registers lie within 29.1 ps of its mean clock
-  arrival against sign-off's 30 ps (`vu_fold-r10`: 24.5 ps), and its
-  clock skew rose from 39.3 to 51.9 ps with the scorer's total gate.
-- E2 and the window inputs' early margin at FF have not been read on a
-  routed top with the new balance (review row PR-13).
-- The gate-edge test (`make gate-edges`, own check and on the RTL in CI)
-  counts each gated group's clock edges in the workload against its rule
-  (specification, Clock gating). It catches sign-off's surviving
-  partition mutants 11 (FFT gate held open) and 97 and 100 (score gate held
-  open after reset), rebuilt as RTL patches; the top's survivor 19 (east
-  gate enable) is not caught, since all four partitions raise their
-  spectrum valid on the same edges. Its netlist part has not run yet.
-- Release 1.1 ran in two parts in one clean clone: every stage up to the
-  top's placement was built from an empty `build/` at `340109d`, and kept
-  by its content stamp at `56a79a0`, whose changes touch only the top's
-  clock balance. One run from an empty `build/` at `56a79a0` was not made
-  (about 3.5 hours).
-- The partition's internal skew is 39.2 ps against the 30 ps aimed for
-  (`vu_fold-r6` and `vu_fold-r7`); no sign-off or own limit binds it.
-- E2 of `u_fold2` at SS lies +19.0 ps from its partition's mean, 1.0 ps
-  inside the 20 ps limit. The balance cannot meet SS and FF together more
-  closely with buffers alone: every delay master measured adds 1.47 to
-  2.01 times as much at SS as at FF, against 1.49 for the partitions'
-  latency (`runs/oronsay_vu-r9.rst`).
-- The earliest window bit changes 1.2 ps after its partition's mean at FF,
-  against a budget of 0.
-- The top's flow SDC gives `scan_out` the 6,000 ps that mode shift gives
-  the path (commit `98b4151`); `oronsay_vu-r10` is the first top built
-  with it, and its flow report after the ECO shows setup +73.5 ps.
+- Own checks `make flat-timing` and `make clock-figures` fail on
+  `vu_fold-r11` with `oronsay_vu-r11`. The balance meets each mouth's
+  target at SS, and its delay buffers shrink more from SS to FF than the
+  partitions' latency does, so at FF the E2 registers run 13.1 to 22.1 ps
+  ahead of their partitions' means (limit 20 ps) and the window inputs
+  change up to 7.6 ps before the mean (budget 0). Flat hold holds
+  (+1.6 ps at FF, E2 to E3 +11.9 ps). Release 1.1 had E2 at -11.7 to
+  -3.2 ps at FF; placing every clock gate's delay behind the gate
+  (commit `7b1345b`, review row PR-13) moved the mouths' gated branches.
+  Aiming the mouths at the FF target too has not been tried.
+- The top's clock slew passes by 0.3 ps (59.7 ps at TT on
+  `u_reader/win_data[250]`), not with the 8 ps of room aimed for.
+- The gate-edge test's netlist part compiles since its cell models were
+  mended, but its Icarus run of the workload did not end within 30
+  minutes, so it has not judged a netlist. Its RTL part runs in CI. It
+  catches sign-off's surviving partition mutants 11 (FFT gate held open)
+  and 97 and 100 (score gate held open after reset), rebuilt as RTL
+  patches; the top's survivor 19 (east gate enable) is not caught, since
+  all four partitions raise their spectrum valid on the same edges.
+- The ECO's common pass (flow/common/vt_eco.tcl) never finds a flop whose
+  name holds a bus index. The top's ECO has its own flop pass; the
+  partition's ECO, whose layout is signed off, is left as it is.
+- `oronsay_vu-r11` was built in the working tree, not in a clean clone, and
+  its partition's stages were kept from `b2dca14` by their content stamps
+  (same partition inputs). One run from an empty `build/` at one commit was
+  not made. The same holds for release 1.1 (`340109d` and `56a79a0`).
+- The framing error is a single sticky bit, so an error found while it is
+  already set, between an update's read-back and its clear, is cleared
+  with the one that the update read back (interface manual, Ordering and
+  collisions). An update taken in the two `ring_clk` edges after
+  `ring_rst_n` falls loses its read-back, and its clear still acts.
+- The `west_ready` and `east_valid` gate registers sample the core reset
+  synchroniser's output, which falls without a clock, so a fall inside
+  their setup window can leave a port output undecided for that cycle.
+- The partition's clock skew is 51.9 ps (`vu_fold-r11`) against the 30 ps
+  aimed for; no sign-off or own limit binds it.
+- The balance cannot meet SS and FF together more closely with buffers
+  alone: every delay master measured adds 1.47 to 2.01 times as much at SS
+  as at FF, against 1.49 for the partitions' latency
+  (`runs/oronsay_vu-r9.rst`).
 
 ## Tools
 
