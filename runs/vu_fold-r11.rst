@@ -100,3 +100,6 @@ clock skew 51.9 ps, slew 49.9 ps at TT. Static drop 0.66 % on VDD and
 of 30 caught over all modules and 15 of 20 in control logic (at least 14),
 the survivors in the scorer's settle and valid pipeline, the FFT enable
 and a twiddle index pipeline. Coverage 100 % of lines and branches.
+``signoff run signoff/vu_fold.toml --release -j 4`` on the same layout
+ended in ``SIGNOFF PASS vu_fold: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``.

@@ -144,6 +144,13 @@ commit `9a7d47b`). `oronsay_vu-r11` is the first layout with them.
   with the one that the update read back (interface manual, Ordering and
   collisions). An update taken in the two `ring_clk` edges after
   `ring_rst_n` falls loses its read-back, and its clear still acts.
+- The testbench's cut runs never put a cut at the edge that decides a
+  slot (the next beam's first sample taken exactly 6 edges before E0 of
+  chirp 0), so the cut's timing rule is held by the bench's bookkeeping
+  but not probed at its boundary. The bench's ring model takes an update
+  within about 3.5 `ring_clk` periods of the one before as held, and
+  stops on a clearing update between that and 12 periods, where the
+  outcome depends on the handshake's timing.
 - The `west_ready` and `east_valid` gate registers sample the core reset
   synchroniser's output, which falls without a clock, so a fall inside
   their setup window can leave a port output undecided for that cycle.
