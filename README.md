@@ -42,8 +42,9 @@ and window reader, Resets). At commit `e40acee` both levels end in
 on a new machine from an empty `build/` (runs/vu_fold-r11.rst,
 runs/oronsay_vu-r11.rst). Two own checks fail on them, flat timing and the
 clock figures, because the mouths' registers are clocked up to 22.1 ps
-early at FF, so main is not a release. The figures below come from these
-runs.
+early at FF, so main is not a release; both stand in signoff/pending,
+with the gate-edge test's netlist run, which did not end. The figures
+below come from these runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
