@@ -120,7 +120,8 @@ sign-off).
        at a syntax error in its generated cell models (an initial
        statement ahead of a primitive's input declaration). With the
        models mended (sim/rules.mk) it compiles, and its Icarus run of
-       the workload had not ended after 30 minutes, so it is not judged
+       the workload (75 minutes) fails: ``FAIL gate edges: 6016 east
+       words, the case gives 6144``; not yet diagnosed
    * - combined drop
      - pass: at most 1.14 % on VDD and 1.36 % on VSS (limit 3 %)
 

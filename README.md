@@ -43,7 +43,7 @@ on a new machine from an empty `build/` (runs/vu_fold-r11.rst,
 runs/oronsay_vu-r11.rst). Two own checks fail on them, flat timing and the
 clock figures, because the mouths' registers are clocked up to 22.1 ps
 early at FF, so main is not a release; both stand in signoff/pending,
-with the gate-edge test's netlist run, which did not end. The figures
+with the gate-edge test's netlist run, which fails. The figures
 below come from these runs.
 
 | Target | Limit | Measured | Run |
@@ -127,8 +127,9 @@ commit `9a7d47b`). `oronsay_vu-r11` is the first layout with them.
 - The top's clock slew passes by 0.3 ps (59.7 ps at TT on
   `u_reader/win_data[250]`), not with the 8 ps of room aimed for.
 - The gate-edge test's netlist part compiles since its cell models were
-  mended, but its Icarus run of the workload did not end within 30
-  minutes, so it has not judged a netlist. Its RTL part runs in CI. It
+  mended, and its Icarus run of the workload (75 minutes) fails: 6,016
+  of 6,144 east words, so the workload does not run through on the
+  netlists. The cause has not been looked for. Its RTL part runs in CI. It
   catches sign-off's surviving partition mutants 11 (FFT gate held open)
   and 97 and 100 (score gate held open after reset), rebuilt as RTL
   patches; the top's survivor 19 (east gate enable) is not caught, since
