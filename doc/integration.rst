@@ -236,8 +236,13 @@ synchroniser in ``ring_clk`` and is asserted and released at ``ring_clk``
 edges, so it acts only while ``ring_clk`` runs. The SoC may drive either
 reset from any clock, and ``scan_mode`` bypasses both synchronisers. At
 power-up the SoC must apply both resets, each for at least its minimum
-length with its clock running, because the ring's registers reset only at
-``ring_clk`` edges and the shadow register has no reset.
+length with its clock running. At power-up, and wherever both resets are to
+act together, ``rst_n`` must stay low until at least three ``ring_clk``
+periods after ``ring_rst_n`` falls. The ring's registers reset only from
+the third ``ring_clk`` edge after ``ring_rst_n`` falls and the shadow
+register has no reset, so a core reset that ends earlier can find the
+request at its power-up value and apply the power-up shadow word as a
+random configuration, possibly with enable 1.
 
 .. list-table::
    :header-rows: 1
@@ -266,9 +271,10 @@ length with its clock running, because the ring's registers reset only at
        ``ring_shift`` and ``ring_update`` are ignored while the ring's
        registers are in reset.
 
-Both resets together return both sides to idle, with the configuration at
-its reset values. A west sample taken at the first ``clk`` edge after
-``rst_n`` falls is lost, and memories are not cleared.
+Both resets together, with ``rst_n`` held as above, return both sides to
+idle, with the configuration at its reset values. A west sample taken at
+the first ``clk`` edge after ``rst_n`` falls is lost, and memories are not
+cleared.
 
 Configuration ring
 ------------------

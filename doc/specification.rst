@@ -1104,15 +1104,18 @@ edge after the fall is taken whole, and the core applies it.
 
 The three ``ring_clk`` periods of ``rst_n`` let the framing error's
 synchroniser into ``ring_clk`` deliver the cleared error before any update
-after the reset reads it back. Both resets together return both sides to
-idle, with the configuration at reset values.
+after the reset reads it back.
 
 At power-up both resets must be applied, each for at least its minimum
-length with its clock running. The ring's registers reset only at
-``ring_clk`` edges and the shadow register has no reset, so a ring reset
-without ``ring_clk`` can leave a request and a shadow word from power-up,
-which the core then applies as a random configuration, possibly with
-enable 1.
+length with its clock running. At power-up, and wherever both resets are
+to act together, ``rst_n`` must stay low until at least three ``ring_clk``
+periods after ``ring_rst_n`` falls. Both resets together then return both
+sides to idle, with the configuration at reset values. The ring's registers
+reset only from the third ``ring_clk`` edge after ``ring_rst_n`` falls, and
+the shadow register has no reset. A core reset that ends before the
+ring's registers have reset can find the request at its power-up value and
+apply the power-up shadow word as a random configuration, possibly with
+enable 1, and a ring reset without ``ring_clk`` can do the same.
 
 Scan
 ----

@@ -88,6 +88,8 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export VU_SDC_FILE = $(ROOT_DIR)/constraints/oronsay_vu_func.sdc
+# the top's clock gates, swapped ahead of the tree (pre_cts.tcl)
+export TOP_CLOCK_GATE ?= ICGx2_ASAP7_75t_SL
 export VU_FOLD_LATENCY_SS_PS = 213
 export VU_FOLD_LATENCY_FF_PS = 144
 # power tolerance of the clock balance's delay pairs (clock_balance.tcl)
