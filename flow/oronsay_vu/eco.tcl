@@ -1,7 +1,8 @@
-# Post-route trim of the partition trunk (clock_trim.tcl), the slew pass
-# (slew_eco.tcl), then the threshold-voltage ECO on the routed top (flow/common/vt_eco.tcl), timed
-# as sign-off times mode func (scan_en held at 0), with the flow's
-# extracted parasitics and the partitions' views.
+# Post-route trim of the partition trunk (clock_trim.tcl), the E2 follow
+# (e2_follow.tcl), the slew pass (slew_eco.tcl), then the threshold-voltage
+# ECO on the routed top (flow/common/vt_eco.tcl), timed as sign-off times
+# mode func (scan_en held at 0), with the flow's extracted parasitics and
+# the partitions' views.
 
 set platform $env(FLOW_HOME)/platforms/asap7
 define_corners slow fast
@@ -23,6 +24,7 @@ read_spef -corner slow $env(ECO_SPEF)
 read_spef -corner fast $env(ECO_SPEF)
 
 source $env(ECO_TRIM)
+source $env(ECO_FOLLOW)
 source $env(ECO_SLEW)
 source $env(ECO_COMMON)
 

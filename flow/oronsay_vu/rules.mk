@@ -181,6 +181,11 @@ TOP_ECO_SETUP_MARGIN ?= 0
 # least narrowing of their spread that a swap must give
 TOP_TRIM_PINS = u_fold0/clk u_fold1/clk u_fold2/clk u_fold3/clk
 TOP_TRIM_STEP_PS ?= 0.5
+# the partitions whose E2 registers follow their pins (e2_follow.tcl), from
+# the stated clock-port latency that the balance aims at
+TOP_FOLLOW_PARTITIONS = u_fold0 u_fold1 u_fold2 u_fold3
+TOP_LATENCY_SS := $(shell sed -n 's/^export VU_FOLD_LATENCY_SS_PS = //p' $(TOP_FLOW)/config.mk)
+TOP_LATENCY_FF := $(shell sed -n 's/^export VU_FOLD_LATENCY_FF_PS = //p' $(TOP_FLOW)/config.mk)
 # the slew above which the slew pass swaps a net's driver to SLVT, 30 ps
 # under the kit's 320 ps at SS for the flow's extraction against sign-off's
 TOP_ECO_SLEW ?= 290
@@ -189,9 +194,10 @@ oronsay_vu-eco: oronsay_vu-final
 	$(TOP_STAGE) oronsay_vu-eco $(TOP_BUILD)/stamps/eco \
 	  --input $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS) \
 	    $(TOP_ROOT)/constraints/oronsay_vu_func.sdc $(TOP_FLOW)/eco.tcl \
-	    $(TOP_ROOT)/flow/common/vt_eco.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/slew_eco.tcl \
+	    $(TOP_ROOT)/flow/common/vt_eco.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/e2_follow.tcl \
+	    $(TOP_FLOW)/slew_eco.tcl \
 	  --key "$(TOP_ECO_HOLD_MARGIN)" "$(TOP_ECO_SETUP_MARGIN)" "$(TOP_TRIM_PINS)" "$(TOP_TRIM_STEP_PS)" \
-	    "$(TOP_ECO_SLEW)" \
+	    "$(TOP_ECO_SLEW)" "$(TOP_FOLLOW_PARTITIONS)" "$(TOP_LATENCY_SS)" "$(TOP_LATENCY_FF)" \
 	  --output $(TOP_ECO)/6_eco.odb $(TOP_ECO)/6_eco.gds $(TOP_ECO)/6_eco.v \
 	  -- $(MAKE) --no-print-directory oronsay_vu-eco-run
 
@@ -202,6 +208,8 @@ oronsay_vu-eco-run:
 	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN) \
 	  ECO_COMMON=$(TOP_ROOT)/flow/common/vt_eco.tcl ECO_TRIM=$(TOP_FLOW)/clock_trim.tcl \
 	  TRIM_PINS="$(TOP_TRIM_PINS)" TRIM_STEP_PS=$(TOP_TRIM_STEP_PS) \
+	  ECO_FOLLOW=$(TOP_FLOW)/e2_follow.tcl FOLLOW_PARTITIONS="$(TOP_FOLLOW_PARTITIONS)" \
+	  FOLLOW_LATENCY_SS_PS=$(TOP_LATENCY_SS) FOLLOW_LATENCY_FF_PS=$(TOP_LATENCY_FF) \
 	  ECO_SLEW=$(TOP_FLOW)/slew_eco.tcl ECO_SLEW_PS=$(TOP_ECO_SLEW) \
 	  openroad -no_init -threads $(TOP_CORES) -exit $(TOP_FLOW)/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_ECO)/eco.log; exit 1; }
