@@ -755,24 +755,33 @@ gates, at the centre of its sinks, on the nearest tap. The tree builder
 makes every group's leaves and the trees behind the clock gates, and
 nothing above the roots.
 
+The top's clock gates are placed on ICGx2 SLVT cells ahead of the tree.
+The ICGx1 RVT cell that synthesis gives adds about twice as much delay at SS
+as at FF, where the partitions' latency has a ratio of 1.48, and no delay
+buffer can make up for that at both corners.
+
 After the tree, a leaf of the tree builder wider than 45 um is split into
 parallel leaves, and the partitions' pins are brought to the latest of
 them. Every root is then delayed until its registers meet the partition
 pins' arrival plus the stated clock-port latency: first a chain of SLVT
 BUFx4 buffers common to all groups, ahead of the group trunk and never
 longer than any root needs, then each root, then each clock gate below a
-gated root. A delay buffer adds more at SS, relative to FF, than the
-partitions' trees do (an SLVT BUFx4 about 23 ps at SS and 14 ps at FF), so
-each root's delay is a pair of counts of two buffer types, out of five
-whose delays are measured at both corners, whose larger miss over SS and
-FF is smallest, pairs of equal miss decided by a fixed order of the five
-types. The mouths' gated roots carry the distribution registers, which is
-how E2 meets its partition's mean.
+gated root, whose delay is placed behind the gate. A delay buffer adds more
+at SS, relative to FF, than the partitions' trees do (an SLVT BUFx4 about
+23 ps at SS and 14 ps at FF), so each delay is a pair of counts of two
+buffer types, out of six whose delays are measured at both corners and
+whose power at SS. Of the pairs whose larger miss over SS and FF lies within 1 ps of
+the smallest, the one whose buffers draw least is taken. The mouths' gated
+roots carry the distribution registers, which is how E2 meets its
+partition's mean.
 
 After routing, the partition trunk is trimmed by moving its buffers to
 slower threshold-voltage flavours (same footprint) until the four
 partition pins agree, and the common part of the group trunk follows the
-pins' mean shift by the same kind of swap.
+pins' mean shift by the same kind of swap. Each distributor's clock gate
+and the levels of the tree below it then move to slower flavours, a whole
+level at a time, until its E2 registers lie as close as the steps allow to
+the partition's pin arrival plus the stated latency at both SS and FF.
 
 Size
 ----
@@ -937,7 +946,8 @@ Clock gating
 
 Registers that load only with valid data take their clock through an
 instance of ``vu_clock_gate``, a latch-based integrated clock gate
-(``ICGx1_ASAP7_75t_R`` in the netlists). A gate passes a rising edge of
+(``ICGx1_ASAP7_75t_R`` in the partition, ``ICGx2_ASAP7_75t_SL`` in the
+top's layout). A gate passes a rising edge of
 ``clk`` when its enable is 1 during the low phase ahead of that edge. Its
 test input is ``scan_en``, so every gate is open in mode ``shift``. Every
 gate is also open at every edge at which the core reset is in effect (section

@@ -10,6 +10,13 @@
 # narrows the group's larger offset over the two corners, until none
 # narrows it by TRIM_STEP_PS. Arrivals are the midpoint of early and late,
 # which the derates spread.
+#
+# The two sides have different room. E2 may lie 20 ps either side of the
+# mean, but at FF the window inputs change only about 14 ps after E2's
+# clock (clock-to-output and wire, 13.7 to 15.5 ps in oronsay_vu-r11's
+# flat timing), and the partition's input budget wants no change before
+# its mean. A late offset therefore counts FOLLOW_EARLY_PS / FOLLOW_LATE_PS
+# of an early one.
 
 proc follow_midpoint {pin scene} {
   sta::with_output_to_variable text [list report_arrival -scene $scene $pin]
@@ -32,8 +39,12 @@ proc follow_offsets {partition pins} {
   return $offsets
 }
 
+# the larger offset over the corners, a late one scaled to the early side
 proc follow_cost {offsets} {
-  return [tcl::mathfunc::max {*}[lmap {scene offset} $offsets { expr {abs($offset)} }]]
+  set scale [expr {$::env(FOLLOW_EARLY_PS) / double($::env(FOLLOW_LATE_PS))}]
+  return [tcl::mathfunc::max {*}[lmap {scene offset} $offsets {
+    expr {$offset >= 0 ? $offset * $scale : -$offset}
+  }]]
 }
 
 proc follow_text {offsets} {

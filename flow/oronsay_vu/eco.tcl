@@ -34,29 +34,32 @@ source $env(ECO_COMMON)
 # the database, which keeps the index escaped. Slacks here are in the
 # SDC's ps.
 set flop_room 40.0
-set flops {}
+# the launching flops first, their room after: a slack query starts a new
+# search, which frees the path ends still to be read
+set launchers {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
-  foreach pin [lreverse [[$path_end path] pins]] {
-    set inst [$pin instance]
-    if {$inst eq "NULL"} continue
-    set db_inst [sta::sta_to_db_inst $inst]
-    if {$db_inst eq "NULL"} continue
-    set name [$db_inst getName]
-    set master [[$db_inst getMaster] getName]
-    if {![regexp {^(SDF|DFF)} $master]} continue
-    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} break
-    set room 1e9
-    foreach flop_pin [get_pins -quiet -of_objects $inst] {
-      if {[get_property $flop_pin lib_pin_name] eq "CLK"} continue
-      set slack [get_property $flop_pin slack_max]
-      if {[string is double -strict $slack] && $slack < $room} { set room $slack }
-    }
-    set target [[ord::get_db] findMaster "$stem[dict get {SL L L R} $flavour]"]
-    if {$room >= $flop_room && $target ne "NULL"} { dict set flops $name $target }
-    break
+  set inst [[get_property $path_end startpoint] instance]
+  if {$inst eq "NULL"} continue
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {$db_inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$db_inst getMaster] getName]]} continue
+  dict set launchers [$db_inst getName] [list $inst $db_inst]
+}
+puts "eco: [dict size $launchers] flops launch a hold miss"
+set flops {}
+dict for {name found} $launchers {
+  lassign $found inst db_inst
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$db_inst getMaster] getName] -> stem flavour]} continue
+  set room 1e9
+  foreach flop_pin [get_pins -quiet -of_objects $inst] {
+    if {[get_property $flop_pin lib_pin_name] eq "CLK"} continue
+    set slack [get_property $flop_pin slack_max]
+    if {[string is double -strict $slack] && $slack < $room} { set room $slack }
   }
+  set target [[ord::get_db] findMaster "$stem[dict get {SL L L R} $flavour]"]
+  if {$room >= $flop_room && $target ne "NULL"} { dict set flops $name $target }
 }
 apply $flops "hold flop"
+report_checks -path_delay min -group_path_count 10 -format end -slack_max 0
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "eco: after the flop pass, worst setup %.1f ps, worst hold %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]

@@ -184,6 +184,10 @@ TOP_TRIM_STEP_PS ?= 0.5
 # the partitions whose E2 registers follow their pins (e2_follow.tcl), from
 # the stated clock-port latency that the balance aims at
 TOP_FOLLOW_PARTITIONS = u_fold0 u_fold1 u_fold2 u_fold3
+# the room on each side of the partition's mean, 2 ps inside the 20 ps of
+# the E2 statement and the 14 ps from E2's clock to the window inputs at FF
+TOP_FOLLOW_LATE_PS ?= 18
+TOP_FOLLOW_EARLY_PS ?= 12
 TOP_LATENCY_SS := $(shell sed -n 's/^export VU_FOLD_LATENCY_SS_PS = //p' $(TOP_FLOW)/config.mk)
 TOP_LATENCY_FF := $(shell sed -n 's/^export VU_FOLD_LATENCY_FF_PS = //p' $(TOP_FLOW)/config.mk)
 # the slew above which the slew pass swaps a net's driver to SLVT, 30 ps
@@ -198,6 +202,7 @@ oronsay_vu-eco: oronsay_vu-final
 	    $(TOP_FLOW)/slew_eco.tcl \
 	  --key "$(TOP_ECO_HOLD_MARGIN)" "$(TOP_ECO_SETUP_MARGIN)" "$(TOP_TRIM_PINS)" "$(TOP_TRIM_STEP_PS)" \
 	    "$(TOP_ECO_SLEW)" "$(TOP_FOLLOW_PARTITIONS)" "$(TOP_LATENCY_SS)" "$(TOP_LATENCY_FF)" \
+	    "$(TOP_FOLLOW_LATE_PS)" "$(TOP_FOLLOW_EARLY_PS)" \
 	  --output $(TOP_ECO)/6_eco.odb $(TOP_ECO)/6_eco.gds $(TOP_ECO)/6_eco.v \
 	  -- $(MAKE) --no-print-directory oronsay_vu-eco-run
 
@@ -210,6 +215,7 @@ oronsay_vu-eco-run:
 	  TRIM_PINS="$(TOP_TRIM_PINS)" TRIM_STEP_PS=$(TOP_TRIM_STEP_PS) \
 	  ECO_FOLLOW=$(TOP_FLOW)/e2_follow.tcl FOLLOW_PARTITIONS="$(TOP_FOLLOW_PARTITIONS)" \
 	  FOLLOW_LATENCY_SS_PS=$(TOP_LATENCY_SS) FOLLOW_LATENCY_FF_PS=$(TOP_LATENCY_FF) \
+	  FOLLOW_LATE_PS=$(TOP_FOLLOW_LATE_PS) FOLLOW_EARLY_PS=$(TOP_FOLLOW_EARLY_PS) \
 	  ECO_SLEW=$(TOP_FLOW)/slew_eco.tcl ECO_SLEW_PS=$(TOP_ECO_SLEW) \
 	  openroad -no_init -threads $(TOP_CORES) -exit $(TOP_FLOW)/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_ECO)/eco.log; exit 1; }
