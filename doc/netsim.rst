@@ -218,6 +218,28 @@ that of ``u_fold0``.
 
 E0 fell on edge 1,195 after the release, slot 9, chirp 37.
 
+Clock-gate edges
+----------------
+
+``make gate-edges`` counts the rising edges that every clock gate passes in
+the workload case and compares each count with the gate's rule
+(specification, section Clock gating), on the RTL in Verilator and on the
+netlists in Icarus. On the netlists every flip-flop and latch starts at 0,
+and so does every entry of the FFT's delay-line register files, while the
+cube banks and the spectrum buffer start unknown. ``rst_n`` is low from
+time 0, as at power-up, because a reset synchroniser whose model starts
+with ``rst_n`` high starts unknown and passes the unknown to every
+partition's reset for a few edges.
+
+The delay lines read entries that no frame has written yet into words that
+leave as invalid. The netlist forms the sign bit of stage 3's feedback as
+``A & ~A`` of such a word, which is 0 for every known input and unknown in
+four-state gates, so with unknown delay lines all four partitions' first
+scores and the selector's gates in the first bin came out unknown (6,016 of
+6,144 east words, with ``vu_fold-r11`` and ``oronsay_vu-r11``). With every
+start state known, the first 283 east words equal the case's, with the
+delay lines filled with ones or with zeros.
+
 Runs that must fail
 -------------------
 

@@ -274,3 +274,13 @@ macros.
      - 0
      - pass
      - 2,525
+   * - ``oronsay_vu-r12``
+     - ``9c7c3f9``, ``vu_fold-r11`` views
+     - assembled GDS after ECO; full sign-off (FAIL: clock slew 64.1 ps
+       on one reader leaf, 331.68 mW); every own check run passes
+     - +66.7
+     - 0
+     - +1.1
+     - 0
+     - pass
+     - 2,510

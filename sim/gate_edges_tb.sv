@@ -39,7 +39,9 @@ module gate_edges_tb;
 
   logic        clk = 1'b0;
   logic        ring_clk = 1'b0;
-  logic        rst_n = 1'b1;
+  // rst_n is low from time 0, as at power-up. Held high, it lets the cell
+  // model of the netlist's reset synchroniser start unknown.
+  logic        rst_n = 1'b0;
   logic        ring_rst_n = 1'b1;
   logic        west_valid = 1'b0;
   logic        west_first = 1'b0;

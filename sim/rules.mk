@@ -164,9 +164,14 @@ gate-edges-rtl:
 	cat $(GATE_EDGES_DIR)/rtl/rtl.log
 	grep -q "^PASS gate edges" $(GATE_EDGES_DIR)/rtl/rtl.log
 
-# Every flop and latch of the cell models starts at 0 here. The partition's
-# scorer keeps unreset registers whose unknown start the four-state models
-# would carry into the scores and the east port (see the four-state run).
+# Every flop and latch of the cell models starts at 0 here, and so does every
+# entry of the FFT delay-line macros. The scorer keeps unreset registers whose
+# unknown start the four-state models would carry into the scores (see the
+# four-state run). The delay lines read their macros before the first frame
+# has written them, into words that leave as invalid, but the netlist forms
+# the sign bit of stage 3's feedback as A & ~A of such a word, which
+# four-state gates give as unknown. The cube banks and the spectrum buffer
+# keep their unknown start, since no reader may use them before a write.
 gate-edges-netlist:
 	mkdir -p $(GATE_EDGES_DIR)/netlist
 	$(PYTHON) sim/cell_models.py --kit $(CELL_LIBRARY) --netlist $(TOP_NETLIST) $(FOLD_NETLIST) \
@@ -176,11 +181,18 @@ gate-edges-netlist:
 	  $(GATE_EDGES_DIR)/netlist/cells.v > $(GATE_EDGES_DIR)/netlist/cells_initial.v
 	mv $(GATE_EDGES_DIR)/netlist/cells_initial.v $(GATE_EDGES_DIR)/netlist/cells.v
 	test $$(grep -c "initial q = 1'b0;" $(GATE_EDGES_DIR)/netlist/cells.v) -gt 0
+	for macro in fakeregfile_64x64 fakeregfile_32x46; do \
+	  sed '/^  logic .* memory \[0:[0-9]*\];$$/a\  initial for (int address = 0; address < $$size(memory); address++) memory[address] = 0;' \
+	    models/$$macro.sv > $(GATE_EDGES_DIR)/netlist/$$macro.sv || exit 1; \
+	done
+	test $$(cat $(GATE_EDGES_DIR)/netlist/fakeregfile_64x64.sv $(GATE_EDGES_DIR)/netlist/fakeregfile_32x46.sv \
+	  | grep -c "^  initial for") -eq 2
 	$(PYTHON) sim/gate_edges.py --top $(TOP_NETLIST) --fold $(FOLD_NETLIST) \
 	  --out $(GATE_EDGES_DIR)/netlist/probes.svh
 	$(NETSIM_IVERILOG) -I $(GATE_EDGES_DIR)/netlist '-DGATE_PROBES="probes.svh"' -s gate_edges_tb \
 	  -o $(GATE_EDGES_DIR)/netlist/netlist.vvp sim/gate_edges_tb.sv $(GATE_EDGES_DIR)/netlist/cells.v \
-	  $(NETSIM_MACROS) $(FOLD_NETLIST) $(TOP_NETLIST)
+	  models/fakeregfile_128x64.sv $(GATE_EDGES_DIR)/netlist/fakeregfile_64x64.sv \
+	  $(GATE_EDGES_DIR)/netlist/fakeregfile_32x46.sv $(FOLD_NETLIST) $(TOP_NETLIST)
 	vvp -n $(GATE_EDGES_DIR)/netlist/netlist.vvp +case=$(GATE_EDGES_CASE) > $(GATE_EDGES_DIR)/netlist/netlist.log
 	cat $(GATE_EDGES_DIR)/netlist/netlist.log
 	grep -q "^PASS gate edges" $(GATE_EDGES_DIR)/netlist/netlist.log

@@ -37,41 +37,43 @@ top's RTL: a framing error raised after an update's read-back is no longer
 cleared by it, a beam cut short by an early `west_first` leaves without
 waiting for later beams, and the ring reset is asserted and released at
 `ring_clk` edges (specification, sections Configuration ring, Cube writer
-and window reader, Resets). At commit `e40acee` both levels end in
-**SIGNOFF PASS** on the layouts `vu_fold-r11` and `oronsay_vu-r11`, built
-on a new machine from an empty `build/` (runs/vu_fold-r11.rst,
-runs/oronsay_vu-r11.rst). Two own checks fail on them, flat timing and the
-clock figures, because the mouths' registers are clocked up to 22.1 ps
-early at FF, so main is not a release; both stand in signoff/pending,
-with the gate-edge test's netlist run, which fails. The figures
-below come from these runs.
+and window reader, Resets). The partition ends in **SIGNOFF PASS** on
+`vu_fold-r11` (runs/vu_fold-r11.rst). The top's latest layout,
+`oronsay_vu-r12` (commit `9c7c3f9`, runs/oronsay_vu-r12.rst), puts the
+top's clock gates on SLVT cells and lets the mouths' registers follow
+their partitions after routing. Every own check run on it passes, and
+sign-off fails one item: the clock slew at TT is 64.1 ps on one leaf of
+the window reader against 60 ps. That item stands in signoff/pending, so
+main is not a release. `oronsay_vu-r11` (commit `e40acee`) was signed off
+but failed two own checks. The figures below come from `vu_fold-r11` with
+`oronsay_vu-r12`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 128 cycles a bin | 128 cycles a bin | sign-off `bench` (`test=workload`), `oronsay_vu-r11` |
-| Output latency, last window read to first east word | 200 cycles | 179 cycles | sign-off `bench` and `gatesim`, `oronsay_vu-r11` |
-| Window path, bank read to resampler input | 4 cycles, equal in every partition | 4 cycles in every partition, on the netlists | `make window-probe`, `vu_fold-r11` with `oronsay_vu-r11` |
-| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `vu_fold-r11` and `oronsay_vu-r11` |
+| Throughput | 128 cycles a bin | 128 cycles a bin | sign-off `bench` (`test=workload`), `oronsay_vu-r12` |
+| Output latency, last window read to first east word | 200 cycles | 179 cycles | sign-off `bench` and `gatesim`, `oronsay_vu-r12` |
+| Window path, bank read to resampler input | 4 cycles, equal in every partition | 4 cycles in every partition, on the netlists | `make window-probe`, `vu_fold-r11` with `oronsay_vu-r12` |
+| RTL coverage, lines and branches | 90 % | 100 % and 100 % (with listed exclusions) | sign-off `coverage`, `vu_fold-r11` and `oronsay_vu-r12` |
 | Partition power | at most 56.0 mW | 55.95 mW | sign-off `power`, `vu_fold-r11` |
-| Block power | at most 332.0 mW | 331.65 mW (partitions at 55.95 mW) | sign-off `power`, `oronsay_vu-r11` |
+| Block power | at most 332.0 mW | 331.68 mW (partitions at 55.95 mW) | sign-off `power`, `oronsay_vu-r12` |
 | Partition setup and hold | 0 ps at every corner | setup +8.5 ps (func SS), hold +2.4 ps (FF) | sign-off, `vu_fold-r11` |
-| Top setup and hold | 0 ps at every corner | setup +56.8 ps (func SS), hold +1.6 ps (FF) | sign-off, `oronsay_vu-r11` |
-| Flat setup and hold, both modes | 0 ps | setup +13.1 ps (func SS), hold +1.6 ps (FF), shift +664.8 / +1.6 ps | `make flat-timing`, `vu_fold-r11` with `oronsay_vu-r11` |
-| Partition input budget, flat | by 333.3 ps after the mean, not before it | **missed** at FF: window inputs -4.3 ps (`u_fold0`), -7.6 ps (`u_fold2`), -2.2 ps (`u_fold3`) before the mean; +19.4 ps at SS | `make flat-timing`, `vu_fold-r11` with `oronsay_vu-r11` |
-| Clock skew over both levels | 100 ps | 80.8 / 73.9 / 71.6 ps at SS / TT / FF | `make clock-figures`, `vu_fold-r11` with `oronsay_vu-r11` |
-| Insertion delay | 600 ps | at most 545.1 ps (SS) | `make clock-figures`, `vu_fold-r11` with `oronsay_vu-r11` |
-| Partitions' mean arrivals | within 10 ps | 5.5 / 3.1 / 5.9 ps apart | `make clock-figures`, `vu_fold-r11` with `oronsay_vu-r11` |
-| Partition clock-port latency | stated 213 / 167 / 144 ps, met within 20 ps | 213.1 / 167.0 / 143.6 ps alone, 214.6 to 215.0 / 168.2 to 168.4 / 144.8 to 145.1 ps in flat timing | `make vu_fold-latency`, `vu_fold-r11`, and `make clock-figures` with `oronsay_vu-r11` |
-| E2 against its partition's mean | 0 within 20 ps | -11.6 to +4.1 ps (SS), -15.9 to -6.8 ps (TT), **-22.1** to -13.1 ps (FF, `u_fold2` missed) | `make clock-figures`, `vu_fold-r11` with `oronsay_vu-r11` |
-| Clock slew at TT | 60 ps | partition 49.9 ps, top 59.7 ps | sign-off `clocks`, `vu_fold-r11` and `oronsay_vu-r11` |
-| Port registers from the mean | 41.7 ps | partition 29.1 ps, top 31.6 ps | sign-off `clocks`, `vu_fold-r11` and `oronsay_vu-r11` |
-| Hold buffers | 8 % of cell area in the partition, 10 % at the top | partition 3.50 %, top 4.44 % | `make hold-account`, `vu_fold-r11` with `oronsay_vu-r11` |
-| SLVT cells | 28 % of cells | partition 22.9 %, top 13.7 % | `make layout-figures`, `vu_fold-r11` with `oronsay_vu-r11` |
-| Static IR drop | 3.0 % a rail, split as 1.0 % in a partition and 2.0 % at the top | partition 0.66 % on VDD and 0.51 % on VSS, top 1.04 % and 1.39 %, combined at most 1.14 % on VDD and 1.36 % on VSS, at TT with 0.70 V at 16 um bumps of each rail on a 34.56 um lattice (25.92 um over the banks), the bump map that the integration notes require of the SoC, since the requirements give none | sign-off `ir`, `vu_fold-r11` and `oronsay_vu-r11`, and `make ir-combined` on both |
+| Top setup and hold | 0 ps at every corner | setup +66.7 ps (func SS), hold +1.1 ps (FF) | sign-off, `oronsay_vu-r12` |
+| Flat setup and hold, both modes | 0 ps | setup +13.1 ps (func SS), hold +1.1 ps (FF) | `make flat-timing`, `vu_fold-r11` with `oronsay_vu-r12` |
+| Partition input budget, flat | by 333.3 ps after the mean, not before it | window inputs +5.2 to +15.8 ps after the mean at FF; latest input 322.0 ps after it at SS (`u_fold2`) | `make flat-timing`, `vu_fold-r11` with `oronsay_vu-r12` |
+| Clock skew over both levels | 100 ps | 77.6 / 71.8 / 69.5 ps at SS / TT / FF | `make clock-figures`, `vu_fold-r11` with `oronsay_vu-r12` |
+| Insertion delay | 600 ps | at most 540.7 ps (SS) | `make clock-figures`, `vu_fold-r11` with `oronsay_vu-r12` |
+| Partitions' mean arrivals | within 10 ps | 3.4 / 3.0 / 3.7 ps apart | `make clock-figures`, `vu_fold-r11` with `oronsay_vu-r12` |
+| Partition clock-port latency | stated 213 / 167 / 144 ps, met within 20 ps | 213.1 / 167.0 / 143.6 ps alone, 214.6 to 215.0 / 168.2 to 168.5 / 144.8 to 145.1 ps in flat timing | `make vu_fold-latency`, `vu_fold-r11`, and `make clock-figures` with `oronsay_vu-r12` |
+| E2 against its partition's mean | 0 within 20 ps | +4.3 to +17.8 ps (SS), +0.2 to +4.1 ps (TT), -9.2 to +2.3 ps (FF) | `make clock-figures`, `vu_fold-r11` with `oronsay_vu-r12` |
+| Clock slew at TT | 60 ps | partition 49.9 ps, top **64.1 ps** (missed on 14 pins of one reader leaf) | sign-off `clocks`, `vu_fold-r11` and `oronsay_vu-r12` |
+| Port registers from the mean | 41.7 ps | partition 29.1 ps, top 17.7 ps | sign-off `clocks`, `vu_fold-r11` and `oronsay_vu-r12` |
+| Hold buffers | 8 % of cell area in the partition, 10 % at the top | partition 3.50 %, top 4.12 % | `make hold-account`, `vu_fold-r11` with `oronsay_vu-r12` |
+| SLVT cells | 28 % of cells | partition 22.9 %, top 13.9 % | `make layout-figures`, `vu_fold-r11` with `oronsay_vu-r12` |
+| Static IR drop | 3.0 % a rail, split as 1.0 % in a partition and 2.0 % at the top | partition 0.66 % on VDD and 0.51 % on VSS, top 1.01 % and 1.62 %, combined at most 1.14 % on VDD and 1.36 % on VSS, at TT with 0.70 V at 16 um bumps of each rail on a 34.56 um lattice (25.92 um over the banks), the bump map that the integration notes require of the SoC, since the requirements give none | sign-off `ir`, `vu_fold-r11` and `oronsay_vu-r12`, and `make ir-combined` on both |
 | Partition outline | 17,970 to 18,335 um2 | 18,152.9 um2 (118.368 x 153.360 um) | sign-off, `vu_fold-r11` |
-| Top outline | 176,830 to 180,400 um2 | 178,618 um2 (531.792 x 335.880 um) | sign-off, `oronsay_vu-r11` |
+| Top outline | 176,830 to 180,400 um2 | 178,618 um2 (531.792 x 335.880 um) | sign-off, `oronsay_vu-r12` |
 | Partition size | about 30,000 cells (estimate) | 61,201 cells at synthesis, TAPS = 2 | sign-off, `vu_fold-r11` |
-| Top's own size | about 12,000 cells (estimate) | 11,026 cells at synthesis | sign-off, `oronsay_vu-r11` |
+| Top's own size | about 12,000 cells (estimate) | 11,026 cells at synthesis | sign-off, `oronsay_vu-r12` |
 
 The partition is about twice its estimate at the smallest resampler (two
 taps), because its complex multipliers and resampler are built from
@@ -114,31 +116,34 @@ commit `9a7d47b`). `oronsay_vu-r11` is the first layout with them.
 
 ### Open items
 
-- Own checks `make flat-timing` and `make clock-figures` fail on
-  `vu_fold-r11` with `oronsay_vu-r11`. The balance meets each mouth's
-  target at SS, and its delay buffers shrink more from SS to FF than the
-  partitions' latency does, so at FF the E2 registers run 13.1 to 22.1 ps
-  ahead of their partitions' means (limit 20 ps) and the window inputs
-  change up to 7.6 ps before the mean (budget 0). Flat hold holds
-  (+1.6 ps at FF, E2 to E3 +11.9 ps). Release 1.1 had E2 at -11.7 to
-  -3.2 ps at FF; placing every clock gate's delay behind the gate
-  (commit `7b1345b`, review row PR-13) moved the mouths' gated branches.
-  Aiming the mouths at the FF target too has not been tried.
-- The top's clock slew passes by 0.3 ps (59.7 ps at TT on
-  `u_reader/win_data[250]`), not with the 8 ps of room aimed for.
-- The gate-edge test's netlist part compiles since its cell models were
-  mended, and its Icarus run of the workload (75 minutes) fails: 6,016
-  of 6,144 east words, so the workload does not run through on the
-  netlists. The cause has not been looked for. Its RTL part runs in CI. It
-  catches sign-off's surviving partition mutants 11 (FFT gate held open)
-  and 97 and 100 (score gate held open after reset), rebuilt as RTL
-  patches; the top's survivor 19 (east gate enable) is not caught, since
-  all four partitions raise their spectrum valid on the same edges.
+- Sign-off's `clocks` fails on `oronsay_vu-r12`: 14 window registers of
+  the reader on one leaf (`clknet_leaf_6_u_reader/window_clk`, a BUFx16f
+  SLVT driving 30 registers over 34 x 4 um) see 64.1 ps of clock slew at
+  TT against 60 ps. The next worst leaf reads 46 ps in the ECO's timing.
+  The leaf lies under the 45 um at which the leaf split acts, and the cause
+  of its slew was not traced. A threshold-voltage swap cannot mend it, so
+  the fix is a change to the tree (a split by slew or by sink count) or a
+  routed ECO, and a new top run. The same pin read 59.7 ps in
+  `oronsay_vu-r11`. The item stands in signoff/pending.
+- The E2 registers of `u_fold2` meet their partition's mean within 17.8 ps
+  at SS and 9.2 ps at FF only after the ECO's follow. At the clock-tree
+  stage they are on time at SS and 11.4 ps early at FF, because their
+  delay chain adds more at SS, relative to FF, in place than its masters do
+  at the group trunk where their steps are measured.
+- The gate-edge test's netlist part starts the FFT delay-line register
+  files at 0 and `rst_n` low (doc/netsim.rst, Clock-gate edges). It passes
+  on the netlists of `vu_fold-r11` with `oronsay_vu-r11` (6,144 east
+  words, 159 gates). Its RTL part runs in CI. It catches sign-off's
+  surviving partition mutants 11 (FFT gate held open) and 97 and 100
+  (score gate held open after reset), rebuilt as RTL patches; the top's
+  survivor 19 (east gate enable) is not caught, since all four partitions
+  raise their spectrum valid on the same edges.
 - The ECO's common pass (flow/common/vt_eco.tcl) never finds a flop whose
   name holds a bus index. The top's ECO has its own flop pass; the
   partition's ECO, whose layout is signed off, is left as it is.
-- `oronsay_vu-r11` was built in the working tree, not in a clean clone, and
-  its partition's stages were kept from `b2dca14` by their content stamps
+- `oronsay_vu-r11` and `oronsay_vu-r12` were built in the working tree,
+  not in a clean clone, and the partition's stages were kept from
+  `b2dca14` by their content stamps
   (same partition inputs). One run from an empty `build/` at one commit was
   not made. The same holds for release 1.1 (`340109d` and `56a79a0`).
 - The framing error is a single sticky bit, so an error found while it is
