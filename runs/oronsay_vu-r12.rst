@@ -93,10 +93,22 @@ Sign-off::
 The failing pins all hang on one leaf, ``clknet_leaf_6_u_reader/window_clk``
 (a BUFx16f SLVT driving 30 window registers over 34 x 4 um), at 66 ps in
 the ECO's own timing where the next worst leaf of the design reads 46 ps.
-It lies below the 45 um at which the leaf split acts, and the cause of its
-slew (route or input slew) was not traced. A Vt swap cannot mend it: the
+It lies below the 45 um at which the leaf split acts. A Vt swap cannot
+mend it: the
 driver is SLVT already and a stronger buffer has another footprint, so the
-fix needs a change to the tree or a routed ECO.
+fix needs a change to the tree or a routed ECO. The leaf's routed wire
+shows the cause: from its driver at x = 293.8 um the router climbs 11 um
+on M3, runs 20 um west on M2 and comes back down on M3 to the western
+registers, where the neighbouring leaves of the reader reach their sinks
+with 24 to 40 ps.
+
+A routed leaf split was tried on this database, outside the committed
+flow: the western 15 sinks onto a second BUFx16f SLVT at their side, fed
+from the driver's input, in place of filler cells, then an incremental
+global route and ``detailed_route``. The detailed router took every tile
+of the top again, about 23 minutes an iteration with 253 violations left
+after the first, so the split was not carried to sign-off in this run and
+is not part of the flow.
 
 ``u_fold2``'s E2 registers are the hardest to meet. At the clock-tree stage
 they run 11.4 ps early at FF while being on time at SS, and after routing

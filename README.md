@@ -120,11 +120,14 @@ commit `9a7d47b`). `oronsay_vu-r11` is the first layout with them.
   the reader on one leaf (`clknet_leaf_6_u_reader/window_clk`, a BUFx16f
   SLVT driving 30 registers over 34 x 4 um) see 64.1 ps of clock slew at
   TT against 60 ps. The next worst leaf reads 46 ps in the ECO's timing.
-  The leaf lies under the 45 um at which the leaf split acts, and the cause
-  of its slew was not traced. A threshold-voltage swap cannot mend it, so
-  the fix is a change to the tree (a split by slew or by sink count) or a
-  routed ECO, and a new top run. The same pin read 59.7 ps in
-  `oronsay_vu-r11`. The item stands in signoff/pending.
+  The router took this leaf 11 um up on M3 and 20 um along M2 to reach
+  its western registers. The leaf lies under the 45 um at which the leaf
+  split acts, and a threshold-voltage swap cannot mend it, so the fix is a
+  change to the tree (a split by slew or by sink count) or a routed ECO,
+  and a new top run. A routed split on this database was not carried to
+  sign-off, because the detailed router took every tile again (about 23
+  minutes an iteration). The same pin read 59.7 ps in `oronsay_vu-r11`. The item
+  stands in signoff/pending.
 - The E2 registers of `u_fold2` meet their partition's mean within 17.8 ps
   at SS and 9.2 ps at FF only after the ECO's follow. At the clock-tree
   stage they are on time at SS and 11.4 ps early at FF, because their
