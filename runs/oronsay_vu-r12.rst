@@ -148,7 +148,10 @@ Own checks
    * - combined drop
      - pass: at most 1.14 % on VDD and 1.36 % on VSS (limit 3 %)
    * - gate edges
-     - RTL part pass; the netlist part is not rerun on this layout
+     - pass on the RTL and on the netlists (6,144 east words, 159 gates,
+       74 minutes in Icarus), with the FFT delay-line register files
+       started at 0 and ``rst_n`` low from time 0 (doc/netsim.rst,
+       Clock-gate edges)
 
 .. image:: images/oronsay_vu_route_r12.png
    :width: 600

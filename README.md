@@ -41,7 +41,7 @@ and window reader, Resets). The partition ends in **SIGNOFF PASS** on
 `vu_fold-r11` (runs/vu_fold-r11.rst). The top's latest layout,
 `oronsay_vu-r12` (commit `9c7c3f9`, runs/oronsay_vu-r12.rst), puts the
 top's clock gates on SLVT cells and lets the mouths' registers follow
-their partitions after routing. Every own check run on it passes, and
+their partitions after routing. Every own check passes on it, and
 sign-off fails one item: the clock slew at TT is 64.1 ps on one leaf of
 the window reader against 60 ps. That item stands in signoff/pending, so
 main is not a release. `oronsay_vu-r11` (commit `e40acee`) was signed off
@@ -135,8 +135,8 @@ commit `9a7d47b`). `oronsay_vu-r11` is the first layout with them.
   at the group trunk where their steps are measured.
 - The gate-edge test's netlist part starts the FFT delay-line register
   files at 0 and `rst_n` low (doc/netsim.rst, Clock-gate edges). It passes
-  on the netlists of `vu_fold-r11` with `oronsay_vu-r11` (6,144 east
-  words, 159 gates). Its RTL part runs in CI. It catches sign-off's
+  on the netlists of `vu_fold-r11` with `oronsay_vu-r11` and with
+  `oronsay_vu-r12` (6,144 east words, 159 gates). Its RTL part runs in CI. It catches sign-off's
   surviving partition mutants 11 (FFT gate held open) and 97 and 100
   (score gate held open after reset), rebuilt as RTL patches; the top's
   survivor 19 (east gate enable) is not caught, since all four partitions
